@@ -39,8 +39,9 @@ Clocks and resets
      - APB reset, active low, asynchronous.
 
 Every reset input is synchronized into each clock domain that it resets, on both edges, through two flip-flops of that domain.
-A reset therefore takes effect on the second rising edge of the domain's clock after the input falls, and the domain leaves reset on the second rising edge after the input rises.
-A domain is *in reset* between those two edges.
+The synchronized reset is low from the second rising edge of the domain's clock after the input falls, so the domain's registers take their reset values on the third edge.
+The domain's registers leave reset on the third rising edge after the input rises.
+A domain is *in reset* from the third edge after the fall to the third edge after the rise.
 Each reset must be held low for at least its minimum length, with every clock running.
 
 .. list-table::
