@@ -301,7 +301,7 @@ A looped frame reaches the parser as its stored bytes from byte ``strip`` on, so
 The block sends a chunk only while it holds a credit, and each chunk uses one.
 The credit count starts at 0 when the core domain leaves reset, and never exceeds 511.
 While ``prs_block_reset`` is 1 the parser drops its open frames and cancels the credits that it has returned; after it falls, it returns one credit for each free chunk place.
-A credit returned while the block holds no other credit and has a chunk staged brings that chunk to the parser pins within 6 ``core_clk`` cycles (5 in this design).
+A credit returned while the block holds no other credit and has a chunk staged brings that chunk to the parser pins within 6 ``core_clk`` cycles. In this design it takes 5 cycles when the chunk entered staging two or more cycles before the credit, and 6 when it entered in the cycle before.
 
 Ordering rules:
 
