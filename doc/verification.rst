@@ -1,0 +1,209 @@
+Shrew-RCL verification
+======================
+
+The block is verified at the pins of ``rcl_top`` by one self-checking testbench, ``rcl_tb``, which tests each ``rcl_port`` partition where it stands.
+The bench and its reference model are written from the Shrew-RCL interface and the Shrew-RCL specification, not from the RTL.
+It drives every input, models the parser, predicts every chunk that the parser must receive, and reads every counter over APB at the end of each run.
+It is written to run unchanged on the netlists, which start from a random state.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - File
+     - Function
+   * - ``rcl_tb``
+     - ``tb/rcl_tb.sv``
+     - Clocks, resets, the design as ``dut``, the monitors, traffic sources and the runs.
+   * - ``rcl_bench_pkg``
+     - ``tb/rcl_bench_pkg.sv``
+     - Sizes, the register map, the expected frame and the return-stream frame classes, error reporting.
+   * - ``rcl_ref_model``
+     - ``tb/rcl_ref_model.sv``
+     - Reference model. Builds the expected frames of each port from the words and chunks seen at the MAC and return-stream pins, applies the drop causes and keeps the counters.
+   * - ``rcl_scoreboard``
+     - ``tb/rcl_scoreboard.sv``
+     - Checks every chunk at the parser pins against the reference model.
+   * - ``rcl_mac_driver``
+     - ``tb/rcl_mac_driver.sv``
+     - One per port. Sends frames at line rate (16 bytes per ``rx_clk`` cycle with a 20-byte gap) or back to back.
+   * - ``rcl_ret_driver``
+     - ``tb/rcl_ret_driver.sv``
+     - Return-stream chunks with valid and ready.
+   * - ``rcl_parser_model``
+     - ``tb/rcl_parser_model.sv``
+     - The parser's buffer of 16 chunk places, its credits and its reset rule.
+   * - ``rcl_apb_master``
+     - ``tb/rcl_apb_master.sv``
+     - APB3 transfers, and the check that ``apb_pready`` stays 0 in reset.
+   * - ``rcl_tm_checker``
+     - ``tb/rcl_tm_checker.sv``
+     - Traffic manager bus stimulus and the two-cycle delay check.
+
+``rcl_bench_pkg``, ``rcl_ref_model`` and ``rcl_scoreboard`` are packages, and they must be compiled in that order before the modules.
+The bench uses no DPI, writes no file, overrides no parameter and makes no reference into ``dut``.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+``core_clk`` takes its period from ``+period_ns`` (1.0 ns), ``apb_clk`` runs at 10 ns, and each ``rx_clk_<p>`` at 2.56 ns.
+The receive clocks form two groups, even and odd ports, at +40 ppm and -40 ppm with different phases.
+Eight independent phases cost about a third more run time for little gain, since each port's crossing into ``core_clk`` is already exercised at every phase by the 2.56 ns to 1.0 ns ratio.
+Receive clock edges fall on odd picoseconds and resets change on even ones, a quarter cycle after a ``core_clk`` edge, so no reset edge meets a clock edge.
+
+Every run starts with all resets low for 100 ns.
+Checks start only then, so that no output is judged before the reset has acted.
+
+A reset input passes two flip-flops, and a register with a synchronous reset acts one edge later.
+The bench therefore leaves one edge open at each boundary.
+A MAC word is accepted for certain when the reset inputs of its port were high at the two previous ``rx_clk`` edges, discarded for certain when they were low at both, and may go either way otherwise.
+A frame that meets the open edge may arrive whole, cut with the error bit, or not at all, and the scoreboard checks that a cut frame keeps every word written before the reset.
+Outputs are held to the reset state from the third edge after the input falls to the second after it rises (``prs_block_reset``, ``apb_pready``, ``tm_out_valid`` with its two extra cycles).
+
+Reference model
+~~~~~~~~~~~~~~~
+
+Line frames carry their sequence number and port in bytes 0 to 2, and looped frames carry a unique ``arrival``, so the scoreboard can name each frame that starts at the parser.
+For each port the model keeps a list of line frames in MAC order and a list of looped frames in the order in which they were stored.
+A looped frame's expected bytes are its stored bytes from ``strip`` on, with ``passes`` + 1, ``offset`` + ``strip`` and ``arrival``.
+
+Some outcomes depend on state that the pins do not show, and the model keeps them open:
+
+* The region and context room of a port. The model bounds the room from the frames still to reach the parser and allows up to 12 chunks per port between the loop buffer and the parser pins. A frame inside the bounds may be stored or dropped, and its fate is settled by whether it reaches the parser. The counters must then match exactly.
+* A full receive FIFO (overflow run only). Every line frame may arrive whole, cut at a word boundary with the error bit, or not at all, and ``RX_DROP<p>`` must equal the number cut or lost.
+* A core reset. Frames not yet received are lost, frames that start while ``core_rst_n`` is low may be lost, and the parser drops the frames that it holds open.
+* A clearing write. An event that falls between the start and the end of the transfer may or may not count.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Where
+   * - Bytes, ``bytes``, ``port``, ``start``, ``end``, ``error`` and ``looped`` of every chunk
+     - scoreboard
+   * - ``passes``, ``offset`` and ``arrival`` on the first chunk of a looped frame, 0 elsewhere, reserved bits 0
+     - scoreboard
+   * - Chunks of one frame contiguous per port, every chunk but the last carrying 64 bytes, an empty chunk only as a closing error chunk
+     - scoreboard
+   * - Frames of one port in order, no frame lost that must arrive, no frame arriving that cannot
+     - scoreboard
+   * - ``prs_meta`` is 0 while ``prs_valid`` is 0
+     - monitor
+   * - No chunk without a credit, no more chunks than parser places
+     - parser model
+   * - ``ret_ready`` is 0 in reset, and never 0 in two cycles in a row while a chunk is offered
+     - monitor
+   * - ``prs_block_reset`` follows the core reset
+     - monitor
+   * - ``tm_out_valid`` and ``tm_out_data`` repeat the input two cycles later
+     - traffic manager checker
+   * - Every counter, ``ID``, ``CTRL``, ``STATUS`` and ``CREDITS`` at the end of each run
+     - bench
+
+Runs
+----
+
+Each run is selected with ``+test=NAME``, and ``+seed=N`` changes the random choices.
+The last line of a passing run is ``BENCH PASS``.
+A failing run prints ``BENCH FAIL`` with an ``$error``, and a watchdog ends a run at 60 us of simulated time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Traffic
+     - What it checks
+   * - ``workload``
+     - 256-byte line frames at line rate on all ports, with 2% MAC errors. Looped frames of 256 to 1,024 bytes for all ports whenever the loop buffer has room. Traffic manager bus active.
+     - Prints ``parser_slot_pct`` over a 3 us window after 1 us of warm-up. Then every credit is withheld for 40 cycles and 32 credits come back one at a time, which gives ``credit_to_chunk_cycles`` and checks the round-robin (no port twice in eight chunks).
+   * - ``worst257``
+     - 257-byte line frames at line rate on all ports, 1,792-byte looped frames for every port.
+     - No line frame is cut, ``RX_DROP`` stays 0, every frame is correct.
+   * - ``jumbo``
+     - 9,216-byte line frames on ports 0 and 1, looped frames of 1,024 to 1,792 bytes for ports 2 to 7.
+     - Looped chunks take at least 40% of the parser slots, and the return stream takes at least half of the chunks offered.
+   * - ``strip``
+     - Looped frames with ``strip`` 0, 63, 64, 70, 128 and 255, each from ``strip`` + 1 bytes to 1,792 bytes, beside line traffic. Frames with ``strip`` equal to or above ``length``, and a 1-byte frame.
+     - Realignment, and the strip drops.
+   * - ``credits``
+     - Line traffic at about half rate with looped frames.
+     - Three rounds of withheld credits returned one at a time, ``CREDITS`` while withheld credits run out, a parser draining at 30%, and a case in which a line frame and a looped frame wait on one port at a frame boundary, where the line frame must go first.
+   * - ``resets_rx``
+     - Line and looped traffic on all ports.
+     - Each ``rx_rst_n_<p>`` alone at 20.5 ns, at random points, once cutting a frame and once with a start word in the first cycle after it ends. Receive resets of ports 6 and 7 with a backlog in their FIFOs. ``STATUS`` during a long receive reset. A receive reset swept over eight ``core_clk`` cycles after the tenth word of a frame. Last, a frame on every port cut by its receive reset with no frame after it, so that only the reset can close it. Other ports, looped frames and words already in the FIFO are not disturbed.
+   * - ``resets_core``
+     - Line, looped and traffic manager traffic.
+     - ``core_rst_n`` alone at 64 ns, at a random point and inside a return-stream frame, with a MAC start word and a return-stream chunk in the first cycle after it. An APB read and write that meet the core reset. A core reset with about 9 chunks in the parser and 7 credits outstanding. ``apb_rst_n`` alone at 80 ns in the access phase of a read, then a read in the first cycle after it. ``apb_rst_n`` swept in 10 ns steps over a ``CTRL`` write, which must either take effect or be lost. All resets together, each at its minimum length.
+   * - ``drops``
+     - Looped frames for each drop cause, line traffic beside them.
+     - Disabled, passes, length, strip, framing (end early, end on the first chunk, end late, wrong last count, start inside a frame, a one-chunk frame without end, a chunk outside a frame), region and context with every credit withheld. Frames with a framing fault that are already dropped for an earlier cause count that cause alone. A MAC frame closed by an early start and a frame without a start word. Every counter.
+   * - ``apb``
+     - Short bursts of looped frames.
+     - Reset values, ``CTRL`` read and write, writes to read-only registers, ignored address bits 1 and 0, eight unmapped addresses, back-to-back transfers with ``apb_psel`` held, a clear of every counter, clears and reads that meet a stream of drop events.
+   * - ``overflow``
+     - 65-byte line frames at line rate on all ports, parser draining at 80%.
+     - Only whole frames or frames ending with the error bit reach the parser, ``RX_DROP<p>`` counts them on every port, and a write clears it.
+   * - ``looped``
+     - No line traffic. Looped frames for all ports, then for port 4 alone.
+     - Looped chunks take at least 40% of the parser slots and the return stream at least half of the offers. The rate of one port alone is reported.
+
+Running
+-------
+
+The bench builds with Verilator from the repository root, the kit's sequential cell models providing the clock-gate cell:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal -j 4 --top-module rcl_tb -Mdir build/bench/obj \
+     rtl/rcl_pkg.sv $(ls rtl/*.sv | grep -v rcl_pkg) models/*.sv \
+     $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+     tb/rcl_bench_pkg.sv tb/rcl_ref_model.sv tb/rcl_scoreboard.sv \
+     tb/rcl_apb_master.sv tb/rcl_mac_driver.sv tb/rcl_parser_model.sv \
+     tb/rcl_ret_driver.sv tb/rcl_tm_checker.sv tb/rcl_tb.sv
+   build/bench/obj/Vrcl_tb +test=workload +period_ns=1
+
+``+trace`` prints every MAC word, every parser chunk and the core reset cycles.
+The four-state simulator takes the same file list and plusargs.
+
+Results
+-------
+
+Figures of the ``workload`` run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Result
+   * - ``parser_slot_pct``
+     - at least 95
+     - 100.0 (28.1 of it looped)
+   * - ``credit_to_chunk_cycles``
+     - at most 6
+     - 5
+
+Other rates measured: ``jumbo`` gives looped frames 80.0% of the slots, ``looped`` gives 82.1% with all ports and 27.9% with port 4 alone, and the return stream took 84 to 98% of the chunks offered.
+Port 4 alone stays below the bound of 0.29 chunk per cycle that the Shrew-RCL specification derives in section Looped rate of one port.
+Every credit measured arrived after 5 cycles, so the 6-cycle case of section Credit loop did not occur.
+
+All eleven runs pass on the RTL with seeds 1 to 5, and with seed 1 in the four-state simulator.
+They take 6.0 s of simulation in the sign-off build (0.2 s to 0.8 s each), and 29 s with the command above (1.5 s to 3.8 s each).
+In the sign-off checks the runs reach 99.7% of the RTL's lines and 229 of its 230 branches, and they catch 26 of 30 drawn mutants and 19 of 20 in control logic.
+
+Not covered
+-----------
+
+* ``STAGE_DEPTH`` 3 and 4, since the bench may not override parameters.
+* Counter saturation at 0xFFFFFFFF, which takes too long to reach.
+* A clearing write and an event in exactly the same ``core_clk`` cycle. The APB crossing hides the cycle, so only the bounds are checked.
+* The line-first rule outside the directed case, and the round-robin order outside the credit phase of ``workload``, because the pins do not show which frames and chunks are waiting.
+* The exact cycle in which region and context room is freed, which the interface leaves open.
+* Scan shift, which is ``scan_en`` = 0 throughout.
+* A random start state. The netlist runs, which provide it, have not been made yet.
