@@ -1,0 +1,40 @@
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = rcl_top
+export DESIGN_NICKNAME = rcl_top
+export SDC_FILE = $(PROJECT_DIR)/constraints/rcl_top.func.sdc
+
+# libraries and blocks
+export CORNER = WC
+export ASAP7_USE_VT ?= RVT LVT
+PORT_VIEWS ?= $(PROJECT_DIR)/build/flow/rcl_port/views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+  $(PORT_VIEWS)/rcl_port.lef
+export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram7_256x256.lib \
+  $(LIB_DIR)/fakeregfile_128x64.lib \
+  $(PORT_VIEWS)/rcl_port_ss.lib
+
+# floorplan
+export DIE_AREA ?= 0 0 809.136 323.19
+export CORE_AREA ?= 0.432 1.08 808.704 322.11
+export FOOTPRINT_TCL = $(FLOW_DIR)/rcl_top/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/common/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/rcl_top/pdn.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/rcl_top/regions.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export PLACE_DENSITY = 0.45
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export TNS_END_PERCENT = 100
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/common/dont_use.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/rcl_top/repair_bus.tcl

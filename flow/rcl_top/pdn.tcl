@@ -1,0 +1,36 @@
+source $::env(FLOW_DIR)/rcl_top/grid.tcl
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name top -voltage_domains CORE -pins M7
+
+# rails
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+
+# M5 in the band and the channels, where no partition covers it; the straps
+# also cross the SRAMs' M4 supply pins
+add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+
+# M6 over everything, M7 as the block's supply pins
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# the default M6 to M7 via arrays put cuts 34 nm apart against the 45 nm
+# spacing rule, so the cut pitch is set here
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+# partitions: their M5 supply pins meet the M6 straps
+define_pdn_grid -name partitions -macro -cells rcl_port -halo 0.5
+add_pdn_connect -grid partitions -layers {M5 M6}
+
+# SRAM and register file: M4 supply pins under the M5 straps
+define_pdn_grid -name memories -macro -cells {fakeram7_256x256 fakeregfile_128x64} -halo 1.0
+add_pdn_connect -grid memories -layers {M4 M5}
