@@ -26,12 +26,14 @@ synth: synth-rcl_port synth-rcl_top
 synth-rcl_port: $(BUILD_DIR)/rcl_port/synth/rcl_port.v
 synth-rcl_top: $(BUILD_DIR)/rcl_top/synth/rcl_top.v
 
-$(BUILD_DIR)/rcl_port/synth/rcl_port.v: $(rtl_sources) constraints/rcl_port.func.sdc tools/synth.tcl
+$(eval $(call content_stamp,synth-rcl_port,$(rtl_sources) constraints/rcl_port.func.sdc tools/synth.tcl))
+$(BUILD_DIR)/rcl_port/synth/rcl_port.v: $(BUILD_DIR)/stamps/synth-rcl_port.sha
 	mkdir -p $(@D)
 	rm -f $@
 	$(GATESYN) tools/synth.tcl rcl_port $(@D) $(TOOL_THREADS) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 
-$(BUILD_DIR)/rcl_top/synth/rcl_top.v: $(rtl_sources) constraints/rcl_top.func.sdc tools/synth.tcl
+$(eval $(call content_stamp,synth-rcl_top,$(rtl_sources) constraints/rcl_top.func.sdc tools/synth.tcl))
+$(BUILD_DIR)/rcl_top/synth/rcl_top.v: $(BUILD_DIR)/stamps/synth-rcl_top.sha
 	mkdir -p $(@D)
 	rm -f $@
 	$(GATESYN) tools/synth.tcl rcl_top $(@D) $(TOOL_THREADS) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
@@ -79,3 +81,8 @@ sim:
 	mkdir -p $(BUILD_DIR)/sim
 	cd $(BUILD_DIR)/sim && $(POPPY) sim $(addprefix $(CURDIR)/,$(sim_files)) \
 	  $(addprefix $(CURDIR)/,$(wildcard models/*.sv)) $(sim_cells) --top $(sim_top) --seed $(SEED) $(SIM_ARGS)
+
+# tool-neutral names for the rest of the project
+.PHONY: equivalence-rcl_port equivalence-rcl_top
+equivalence-rcl_port: eqcheck-rcl_port
+equivalence-rcl_top: eqcheck-rcl_top
