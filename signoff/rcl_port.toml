@@ -2,9 +2,13 @@ include = "signoff/rcl_port.limits.toml"
 design = "designs/rcl_port.json"
 patience = 2
 
+# the layout that is judged; CI points it at the placed database
+[vars]
+def = "build/flow/rcl_port/results/asap7/rcl_port/base/6_final.def"
+
 [files]
 synth = "build/rcl_port/synth/rcl_port.v"
-def = "build/flow/rcl_port/results/asap7/rcl_port/base/6_final.def"
+def = "$def"
 gds = "build/flow/rcl_port/results/asap7/rcl_port/base/6_final.gds"
 
 [[mode]]
@@ -52,3 +56,44 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.drop_gray", "u_rx_fifo.rd_gray", "u_rx_fifo.wr_gray"]
+reason = "Gray-coded pointers and drop count, one bit changes per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.reset_seen[2]"]
+reason = "receive reset status, a level held for at least the reset's minimum length"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.g_word[*].word_q"]
+reason = "a FIFO word is read only after the write pointer that covers it has passed its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rx_rst_n"]
+to = ["u_rx_reset.meta"]
+reason = "raw receive reset into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset.meta", "u_rx_core_reset.meta"]
+reason = "raw core reset into its synchronizers in core_clk and rx_clk"
+
+# reserved fields
+[[allow]]
+what = "constant_output"
+names = ["out_meta[0]", "out_meta[1]", "out_meta[2]", "out_meta[50]", "out_meta[51]", "out_meta[52]", "out_meta[53]", "out_meta[54]", "out_meta[55]", "out_meta[56]", "out_meta[57]", "out_meta[58]", "out_meta[59]", "out_meta[60]", "out_meta[61]", "out_meta[62]", "out_meta[63]"]
+reason = "the port number is inserted by the top, and bits 63 to 50 of the metadata are reserved as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["bc_meta[50]", "bc_meta[51]", "bc_meta[52]", "bc_meta[53]", "bc_meta[54]", "bc_meta[55]", "bc_meta[56]", "bc_meta[57]", "bc_meta[58]", "bc_meta[59]", "bc_meta[60]", "bc_meta[61]", "bc_meta[62]", "bc_meta[63]"]
+reason = "bits 63 to 50 of the broadcast metadata are reserved"

@@ -2,9 +2,13 @@ include = "signoff/rcl_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# the layout that is judged; CI points it at the placed database
+[vars]
+def = "build/flow/rcl_top/results/asap7/rcl_top/base/6_final.def"
+
 [files]
 synth = "build/rcl_top/synth/rcl_top.v"
-def = "build/flow/rcl_top/results/asap7/rcl_top/base/6_final.def"
+def = "$def"
 gds = "build/flow/rcl_top/results/asap7/rcl_top/base/6_final.gds"
 
 [[mode]]
@@ -25,9 +29,9 @@ model = ["models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "rcl_port"
-lef = "build/rcl_port/views/rcl_port.lef"
+lef = "build/flow/rcl_port/views/rcl_port.lef"
 gds = "build/flow/rcl_port/results/asap7/rcl_port/base/6_final.gds"
-lib = { slow = "build/rcl_port/views/rcl_port_slow.lib", fast = "build/rcl_port/views/rcl_port_fast.lib", typical = "build/rcl_port/views/rcl_port_typical.lib" }
+lib = { slow = "build/flow/rcl_port/views/rcl_port_ss.lib", fast = "build/flow/rcl_port/views/rcl_port_ff.lib", typical = "build/flow/rcl_port/views/rcl_port_tt.lib" }
 report = "build/signoff/rcl_port/report.json"
 
 [[inserted]]

@@ -1,0 +1,66 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+export TMPDIR := /tmp
+
+BUILD_DIR := build
+SIGNOFF ?= signoff
+SIGNOFF_THREADS ?= 4
+LEVELS := rcl_port rcl_top
+
+# content stamps
+# A stamp holds the hash of its inputs and is rewritten only when that hash
+# changes, so a stage reruns on new content and never on a new date alone.
+define content_stamp
+$(BUILD_DIR)/stamps/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@cat $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include tools/tools.mk
+include tools/flow.mk
+include model/model.mk
+
+.PHONY: all place early bench ci ci-bench ci-flow ci-equivalence ci-early ci-floorplan signoff lock clean
+
+all: place
+
+place: port_place port_abstract top_place
+
+lock:
+	$(SIGNOFF) lock
+
+# sign-off groups run in CI, one output folder a level
+bench:
+	$(SIGNOFF) run signoff/rcl_top.toml --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/bench_rcl_top
+
+ci-bench:
+	$(SIGNOFF) run signoff/rcl_port.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/ci_rcl_port
+	$(SIGNOFF) run signoff/rcl_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/ci_rcl_top
+
+# the partition through global placement, with the flow's own checks
+ci-flow: port_place
+
+# the last netlist of that flow against the RTL
+ci-equivalence: port_place
+	$(MAKE) equivalence-rcl_port EQ_SCAN=1 EQ_NETLIST_rcl_port=$(PORT_RESULTS)/3_6_place_repair_timing.v
+
+# constraints and taps before routing, on the placed partition and on the top
+ci-early: port_place synth-rcl_top
+	$(SIGNOFF) run signoff/rcl_port.toml --early $(PORT_RESULTS)/3_6_place_repair_timing.def --out $(BUILD_DIR)/signoff/early_rcl_port
+	$(SIGNOFF) run signoff/rcl_top.toml --early $(BUILD_DIR)/rcl_top/synth/rcl_top.v --out $(BUILD_DIR)/signoff/early_rcl_top
+
+ci-floorplan: check_floorplan_port check_floorplan_bad
+
+ci: ci-bench ci-flow ci-equivalence ci-early ci-floorplan
+
+# every level from a clean checkout to GDS, then the whole sign-off of each
+signoff:
+	@echo "signoff: routing, fill and GDS are not scripted yet; see signoff/pending" >&2
+	@exit 1
+
+clean:
+	rm -rf $(BUILD_DIR)/*
