@@ -147,7 +147,11 @@ module rcl_arbiter
   // parser output register
   always_ff @(posedge clk) begin
     prs_valid <= chunk_valid;
-    loop_out_event <= chunk_valid & gather_meta[PRS_LOOPED] & gather_meta[PRS_END];
+  end
+
+  // counted from the parser register a cycle later, to keep the gather path short
+  always_ff @(posedge clk) begin
+    loop_out_event <= reset_n & prs_valid & prs_meta[PRS_LOOPED] & prs_meta[PRS_END];
   end
 
   // the partitions send port 0, the top inserts the granted port
