@@ -105,7 +105,7 @@ The bench runs are those of Shrew-RCL verification, section Runs.
      - A reset edge close to an ``rx_clk`` edge could clear some flops of a pointer update and not others, and the core side then saw a pointer that was never written.
      - high
      - Every reset is synchronized on assertion and on release through two flops of its domain, and no flop has an asynchronous reset.
-     - ``resets_rx``, ``resets_core``
+     - Sign-off's crossings check on the placed partition (each raw reset reaches only its two-flop synchronizers), ``resets_rx``, ``resets_core``
    * - R16
      - The top's drop analysis had no power figure for the partitions
      - The partitions draw their current through the top's grid, but the top's static IR-drop analysis had no figure for it.

@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run of the flow or of a sign-off group that decided something.
+Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the setup uncertainty, with ideal clocks before the clock tree.
+Areas are standard-cell area without taps and fill.
+The record of each run is in the file of the same name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um²)
+     - Cells
+   * - ``r01_synthesis``
+     - rcl_port
+     - synthesis
+     - \+17 (estimate)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 8,684
+     - 39,628
+   * - ``r01_synthesis``
+     - rcl_top
+     - synthesis
+     - \+1 (estimate)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 3,479 own, 25,769 with macros
+     - 23,416
+   * - ``r02_port_place``
+     - rcl_port
+     - timing repair after placement
+     - \+80.1
+     - 0
+     - not timed
+     - 1 gcell edge at a trial global route
+     - not routed
+     - 10,800 (60.2% of the core)
+     - 44,090
+   * - ``r03_top_place``
+     - rcl_top
+     - timing repair after placement
+     - −50.7
+     - −533
+     - not timed
+     - 134,000 tracks at a trial global route
+     - not routed
+     - see record
+     - 50,213
