@@ -8,12 +8,15 @@ estimate_parasitics -placement
 
 # before routing only the rails and straps are drawn, so M1 to M5 are closed
 # over the whole block to keep the top's routes off the partition
-set block [ord::get_db_block]
-set die [$block getDieArea]
-foreach layer {M1 M2 M3 M4 M5} {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-    [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+if {$::env(FLOW_WRITE_LEF)} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  foreach layer {M1 M2 M3 M4 M5} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
+  write_abstract_lef -bloat_occupied_layers $::env(FLOW_VIEWS)/rcl_port.lef
 }
-write_abstract_lef -bloat_occupied_layers $::env(FLOW_VIEWS)/rcl_port.lef
 
-write_timing_model -library_name rcl_port_ss $::env(FLOW_VIEWS)/rcl_port_ss.lib
+set corner $::env(FLOW_VIEW_CORNER)
+write_timing_model -library_name rcl_port_$corner $::env(FLOW_VIEWS)/rcl_port_$corner.lib
