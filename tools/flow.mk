@@ -37,7 +37,9 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rcl_top/config.mk WORK_HOME=$(TO
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SS_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+SS_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2[0-2]*.lib*))
+TT_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_2[0-2]*.lib*))
+FF_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2[0-2]*.lib*))
 MACRO_SS_LIBS = $(ASAP7_LIB_DIR)/fakeram7_256x256.lib $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
 ASAP7_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -52,7 +54,7 @@ FLOW_PICTURE = QT_QPA_PLATFORM=offscreen FLOW_DEF=$(1) FLOW_IMAGE=$(2) FLOW_LEFS
 FLOW_TIMING = FLOW_ODB=$(1) FLOW_SDC=$(2) FLOW_LIBS='$(3)' FLOW_HOME=$(FLOW_HOME) \
   $(LAYPNR) -exit -threads $(FLOW_THREADS) $(CURDIR)/flow/common/report_placed.tcl > $(4)
 
-.PHONY: port_floorplan port_place port_abstract top_floorplan top_place \
+.PHONY: port_floorplan port_place port_abstract top_floorplan top_place top_groute \
   check_floorplan check_floorplan_port check_floorplan_top check_floorplan_bad flow_clean
 
 # partition
@@ -87,9 +89,15 @@ port_place: port_floorplan
 port_abstract: port_place
 	mkdir -p $(PORT_VIEWS)
 	grep -v set_driving_cell $(PORT_RESULTS)/3_place.sdc > $(PORT_VIEWS)/rcl_port.views.sdc
-	FLOW_ODB=$(PORT_RESULTS)/3_6_place_repair_timing.odb FLOW_SDC=$(PORT_VIEWS)/rcl_port.views.sdc \
-	  FLOW_VIEWS=$(PORT_VIEWS) FLOW_LIBS='$(SS_LIBS)' FLOW_HOME=$(FLOW_HOME) \
-	  $(LAYPNR) -exit -threads $(FLOW_THREADS) $(CURDIR)/flow/rcl_port/abstract.tcl > $(PORT_VIEWS)/abstract.log
+	$(call PORT_VIEW,ss,$(SS_LIBS),1)
+	$(call PORT_VIEW,tt,$(TT_LIBS),0)
+	$(call PORT_VIEW,ff,$(FF_LIBS),0)
+
+# one corner a session, since with several loaded the fast view takes the
+# slow corner's clock-to-output
+PORT_VIEW = FLOW_ODB=$(PORT_RESULTS)/3_6_place_repair_timing.odb FLOW_SDC=$(PORT_VIEWS)/rcl_port.views.sdc \
+	  FLOW_VIEWS=$(PORT_VIEWS) FLOW_LIBS='$(2)' FLOW_VIEW_CORNER=$(1) FLOW_WRITE_LEF=$(3) FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYPNR) -exit -threads $(FLOW_THREADS) $(CURDIR)/flow/rcl_port/abstract.tcl > $(PORT_VIEWS)/abstract_$(1).log
 
 # top
 # the level's stages start again when the content of a netlist, constraint or
@@ -118,6 +126,21 @@ top_place: top_floorplan
 	$(call FLOW_PICTURE,$(TOP_RESULTS)/3_6_place_repair_timing.def,$(TOP_WORK)/rcl_top_place_band.png,$(ASAP7_LEFS) $(MACRO_LEFS) $(PORT_VIEWS)/rcl_port.lef,240 190 480 323.19)
 	$(call FLOW_TIMING,$(TOP_RESULTS)/3_6_place_repair_timing.odb,$(TOP_RESULTS)/3_place.sdc,$(SS_LIBS) $(MACRO_SS_LIBS) $(PORT_VIEWS)/rcl_port_ss.lib,$(TOP_WORK)/placed_timing.rpt)
 	grep -A1 "^worst slack" $(TOP_WORK)/placed_timing.rpt
+
+# trial global route of the placed top, with its overflow per layer and the
+# congestion picture
+TOP_LIBS = $(SS_LIBS) $(MACRO_SS_LIBS) $(PORT_VIEWS)/rcl_port_ss.lib
+top_groute: top_place
+	FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) FLOW_LIBS='$(TOP_LIBS)' \
+	  FLOW_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb FLOW_SDC=$(TOP_RESULTS)/3_place.sdc \
+	  FLOW_OUT=$(TOP_RESULTS)/5_1_grt.odb FLOW_CONGESTION=$(TOP_WORK)/congestion.rpt \
+	  $(LAYPNR) -exit -threads $(FLOW_THREADS) $(CURDIR)/flow/rcl_top/groute.tcl > $(TOP_WORK)/groute.log
+	python3 flow/rcl_top/congestion_map.py --report $(TOP_WORK)/congestion.rpt \
+	  --def $(TOP_RESULTS)/3_6_place_repair_timing.def --lef $(MACRO_LEFS) $(PORT_VIEWS)/rcl_port.lef \
+	  --out $(TOP_WORK)/rcl_top_congestion.png
+	grep -A11 "^\[INFO GRT-0096\]" $(TOP_WORK)/groute.log
+	grep "GRT-9010\|GRT-9011\|GRT-0018" $(TOP_WORK)/groute.log
+	grep -A1 "^worst slack" $(TOP_WORK)/groute.log
 
 # floorplan and scan targets of the placed levels
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py
