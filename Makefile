@@ -38,11 +38,12 @@ bench:
 	$(SIGNOFF) run signoff/rcl_top.toml --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/bench_rcl_top
 
 ci-bench:
+	rm -rf $(BUILD_DIR)/signoff/ci_rcl_port $(BUILD_DIR)/signoff/ci_rcl_top
 	$(SIGNOFF) run signoff/rcl_port.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/ci_rcl_port
 	$(SIGNOFF) run signoff/rcl_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/ci_rcl_top
 
 # the partition through global placement, with the flow's own checks
-ci-flow: port_place
+ci-flow: port_place port_checks
 
 # the last netlist of that flow against the RTL
 ci-equivalence: port_place

@@ -56,3 +56,65 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.acknowledge", "u_apb_regs.request"]
+reason = "APB request and acknowledge toggles, one bit each way"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.request_data", "u_apb_regs.request_word", "u_apb_regs.request_write"]
+reason = "held APB address and data, used in core_clk only after the request toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.response_data", "u_apb_regs.response_error"]
+reason = "held read data and error, used in apb_clk only after the acknowledge toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["apb_rst_n"]
+to = ["u_apb_reset.meta"]
+reason = "raw APB reset into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset.meta"]
+reason = "raw core reset into the top's two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_port*.core_rst_n"]
+reason = "raw core reset to each partition, which synchronizes it in its own core_clk and rx_clk; the partition's run checks those chains"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rx_rst_n_*"]
+to = ["u_port*.rx_rst_n"]
+reason = "raw receive resets pass straight to their partitions, which synchronize them; the partition's run checks that chain"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+reason = "scan inputs are static in functional mode, where scan_en is 0"
+
+[[crossing]]
+scheme = "static"
+from = ["u_port*.out_meta"]
+to = ["u_arbiter.prs_meta"]
+reason = "the metadata bits that the partition ties to 0 (port number and reserved bits) have no arc in its timing view"
+
+# unread inputs
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[*]"]
+reason = "registers are word-aligned, a transfer starts on apb_psel and waits in apb_pready, and only CTRL bit 0 is written; any write clears a counter"
