@@ -123,7 +123,7 @@ top_place: top_floorplan
 	$(call FLOW_DEF,$(TOP_RESULTS)/3_place.odb,$(TOP_RESULTS)/3_place.def)
 	$(call FLOW_DEF,$(TOP_RESULTS)/3_6_place_repair_timing.odb,$(TOP_RESULTS)/3_6_place_repair_timing.def,$(TOP_RESULTS)/3_6_place_repair_timing.v)
 	$(call FLOW_PICTURE,$(TOP_RESULTS)/3_6_place_repair_timing.def,$(TOP_WORK)/rcl_top_place.png,$(ASAP7_LEFS) $(MACRO_LEFS) $(PORT_VIEWS)/rcl_port.lef)
-	$(call FLOW_PICTURE,$(TOP_RESULTS)/3_6_place_repair_timing.def,$(TOP_WORK)/rcl_top_place_band.png,$(ASAP7_LEFS) $(MACRO_LEFS) $(PORT_VIEWS)/rcl_port.lef,240 190 480 323.19)
+	$(call FLOW_PICTURE,$(TOP_RESULTS)/3_6_place_repair_timing.def,$(TOP_WORK)/rcl_top_place_band.png,$(ASAP7_LEFS) $(MACRO_LEFS) $(PORT_VIEWS)/rcl_port.lef,240 190 480 333.99)
 	$(call FLOW_TIMING,$(TOP_RESULTS)/3_6_place_repair_timing.odb,$(TOP_RESULTS)/3_place.sdc,$(SS_LIBS) $(MACRO_SS_LIBS) $(PORT_VIEWS)/rcl_port_ss.lib,$(TOP_WORK)/placed_timing.rpt)
 	grep -A1 "^worst slack" $(TOP_WORK)/placed_timing.rpt
 
@@ -169,3 +169,12 @@ check_floorplan_bad:
 
 flow_clean:
 	rm -rf $(FLOW_BUILD)
+
+# legality, supply connection and constraint coverage of the placed partition
+.PHONY: port_checks
+port_checks: port_place
+	FLOW_CHECK_REPORT=$(PORT_WORK)/check_setup.rpt FLOW_LIBS='$(SS_LIBS)' \
+	  FLOW_ODB=$(PORT_RESULTS)/3_6_place_repair_timing.odb FLOW_SDC=$(PORT_RESULTS)/3_place.sdc \
+	  $(LAYPNR) -exit -threads $(FLOW_THREADS) $(CURDIR)/flow/common/check_placed.tcl > $(PORT_WORK)/check_placed.log 2>&1 \
+	  || (tail -20 $(PORT_WORK)/check_placed.log; exit 1)
+	grep -F "placed check: pass" $(PORT_WORK)/check_placed.log
