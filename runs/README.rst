@@ -59,3 +59,13 @@ The record of each run is in the file of the same name.
      - not routed
      - see record
      - 50,213
+   * - ``r04_signoff_groups``
+     - both
+     - sign-off groups before routing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
