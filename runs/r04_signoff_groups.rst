@@ -51,7 +51,7 @@ Each is now listed with its scheme and reason.
 The raw resets reach only two-flop synchronizers, which is the structure that the fix for asynchronous reset assertion (design review R15) requires.
 
 The mutants at the partition left five survivors of 50 within the bars, in the end-byte masks of the decap and the receive FIFO, the FIFO's idle term, the status edge and one word's clock-gate enable.
-At the top the survivors were in the register file's read enable during scan and in one FIFO word's clock-gate enable.
+At the top the five survivors were the merge's source select at reset, one bit of the APB slave's state, the arbiter's push mirror under reset, the register file's read enable during scan, and one FIFO word's clock-gate enable.
 Each of them needs a directed test, which is not written yet.
 
 At the top, the first crossings run loaded the partition's timing views at every corner, which were then written only at SS; the flow now writes one view a corner.
