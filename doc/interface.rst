@@ -7,7 +7,7 @@ This document gives what is seen at the pins of ``rcl_top`` and of the partition
 Behaviour inside the block is described in the Shrew-RCL specification.
 
 Bytes are numbered from 0 at the least significant end of every bus, so byte ``i`` of a 512-bit chunk is ``data[8*i+7:8*i]``.
-A chunk carries 0 to 64 bytes, always packed from byte 0.
+A chunk carries 0 to 64 bytes, always packed from byte 0, and the bytes past its count are 0 on every bus that the block drives.
 Chunk words of the MAC interface are placed in order, so word ``k`` of a chunk occupies bits ``[128*k+127:128*k]``.
 
 Clocks and resets
