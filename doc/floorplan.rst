@@ -130,8 +130,9 @@ Outline
 The width is set by the partition row: eight partitions of 95.472, seven channels of 5.04 and 5.04 at each end, which is 809.136.
 The height is set by the band.
 The SRAMs keep their pins on M4 along one 84 edge only in R0 or MY, so each bank is 84 tall.
-Above the 4.32 south margin and the partitions (191.70) there is a 17.28 belt for the broadcast and gather logic, and the band of about 110 holds the banks with 26 of logic rows below them.
-The die is 809.136 by 323.190, or 2.50 to 1.
+Above the 4.32 south margin and the partitions (191.70) there is a belt of 52.86 of logic rows, and the banks fill the 84 above it up to the top of the core.
+The belt holds the bank logic, the read capture and the repeaters of the buses that run along the partition row, and its height follows from the east-west tracks (see below).
+The die is 809.136 by 333.990, or 2.42 to 1.
 The core is inset by 0.432 and 1.080 as in the partition.
 
 .. list-table::
@@ -140,9 +141,9 @@ The core is inset by 0.432 and 1.080 as in the partition.
    * - Item
      - Value
    * - Die
-     - 809.136 by 323.190
+     - 809.136 by 333.990
    * - Core
-     - (0.432, 1.080) to (808.704, 322.110)
+     - (0.432, 1.080) to (808.704, 332.910)
    * - Routing layers
      - M2 to M7 for signals
    * - Supply pins
@@ -188,7 +189,7 @@ The partition width (663 steps of 0.144) and the channel (35 steps) keep every o
 Band
 ~~~~
 
-The macros are placed flush with the top of the core at y = 238.08, a multiple of the M4 pitch, so that their M4 pins lie on the top's M4 tracks.
+The macros are placed flush with the top of the core at y = 248.88, a multiple of the M4 pitch, so that their M4 pins lie on the top's M4 tracks.
 Each bank is a mirrored (MY) low macro west of an R0 high macro, with the pin edges of both facing an 18.0 logic channel.
 The two banks of a pair abut on their edges without pins.
 The context table abuts bank 2 with its pin edge facing west into the middle logic.
@@ -210,7 +211,7 @@ The context table abuts bank 2 with its pin edge facing west into the middle log
      - ``u_loop_buffer.g_bank[1]``
    * - Middle
      - 259.72 to 459.72
-     - return ingress, read capture, reentry, and the context table at 451.36 (R0, y = 288.48)
+     - return ingress, read capture, reentry, and the context table at 451.36 (R0, y = 299.28)
    * - Bank 2
      - 459.72 (MY), 510.97 (R0)
      - ``u_loop_buffer.g_bank[2]``
@@ -225,6 +226,23 @@ The two traffic manager stages are fenced because the placer otherwise moves eac
 The fences and the bus pins sit low in the band, so that the bus between the stages runs along the belt and over the partition row rather than over the banks.
 A fence also keeps other cells out, so no second fence is placed beside it, and the rows next to each strip stay open for the buffers between the pins and the flops.
 The bus between the stages is about 770 long and is buffered again in one pass after the timing repair, because successive repairs leave it with clusters of small buffers.
+
+Buses along the partition row
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The broadcast, the gather and the traffic manager bus each cross the whole row, so they set the demand on every cut.
+
+Synthesis turns the eight-way OR of the gather into a balanced tree of an OR4 and an OR5 per bit.
+Its first gate collects partitions 0 to 3 at one spot, so up to two copies of the bus would cross the rows under banks 0, 1 and 3.
+After the floorplan the flow therefore rebuilds each such tree as a chain of seven OR2 gates in port order, which ends at the parser register in the east end (``gather_chain.tcl``).
+Each stage then sits over its own partition's pin and one copy of the bus crosses each cut.
+OR is associative, so the netlist keeps the function of the RTL, and the placed top passes the equivalence check against it.
+Of the 576 bits, 573 are rebuilt, and three bits of ``out_meta`` whose cone is not a plain OR of the eight partitions keep the synthesized form.
+
+The nets of the three buses, with every repeater net behind them, are held to M4 to M7.
+Over the partitions they can then use only M6, and in the belt they leave M2 to the bank logic and the pins.
+The repairs are also kept from buffering nets into or over the partitions against crosstalk, which no limit asks for.
+With both settings the placed top has about half the buffers that the repairs otherwise add (13,572 against 27,023).
 
 Channels
 ~~~~~~~~
@@ -278,7 +296,7 @@ The return stream sits over the west part of the middle, so that it is in the we
      - M6
      - 513
      - ``tm_in_valid``, ``tm_in_data``
-   * - West, 277.0 to 321.19
+   * - West, 277.0 to 331.99
      - M4
      - 92
      - ``apb_clk``, ``apb_rst_n``, the other ``apb_*`` ports, ``scan_en``, ``scan_in[67:64]``, ``scan_out[67:64]``
@@ -291,8 +309,8 @@ East-west tracks
 ~~~~~~~~~~~~~~~~
 
 Over a macro only M6 runs east-west, and over a partition only M6 is free, since the partition uses M1 to M5.
-The worst cut is the one through bank 1, between banks 0 and 1 and the middle.
-The table counts the tracks of a vertical line through the bank after the supply straps, and derates them as global routing does (0.5 on M2 in the rows, where pins and rails crowd it, and 0.8 on M4 and M6).
+The worst cuts are those through the banks, and the table takes a vertical line through the high macro of bank 1 (x = 242).
+It counts the tracks after the supply straps and the M2 rails, and derates every layer by the 0.25 that global routing keeps back.
 
 .. list-table::
    :header-rows: 1
@@ -306,55 +324,106 @@ The table counts the tracks of a vertical line through the bank after the supply
      - 4.32 to 196.02
      - M6
      - 2,860
-     - 2,290
-   * - Belt and rows under the banks
-     - 196.02 to 238.08
+     - 2,145
+   * - Belt
+     - 196.02 to 248.88
      - M2, M4, M6
-     - 1,010, 876, 627
-     - 1,705
+     - 1,270, 1,101, 789
+     - 2,371
    * - Macros
-     - 238.08 to 322.08
+     - 248.88 to 332.88
      - M6
-     - 1,252
-     - 1,000
+     - 1,253
+     - 940
    * - Total
      -
      -
      -
-     - 4,995
+     - 5,456
+
+The wires are counted on the placed top, each net once where its pins lie on both sides of the line.
 
 .. list-table::
    :header-rows: 1
 
    * - Wires across the cut
      - Count
-     - Span
+     - Layers
    * - Write data, address and enables of banks 0 and 1
-     - 530
-     - band
+     - 518
+     - M2 to M7
    * - Read data of banks 0 and 1, chained toward the capture
-     - 512
-     - band
+     - 489
+     - M2 to M7
    * - Broadcast toward partitions 0 to 3
-     - 580
-     - belt and partition row
-   * - Gather from partitions 0 to 3
-     - 576
-     - belt and partition row
+     - 499
+     - M4 to M7
+   * - Gather chain
+     - 569
+     - M4 to M7
    * - Traffic manager bus
-     - 513
-     - partition row (M6)
-   * - APB and status
-     - 70
-     - band
+     - 487
+     - M4 to M7
+   * - Reentry, APB and status
+     - 178
+     - M2 to M7
    * - Total
-     - 2,781
+     - 2,740
      -
 
-The bank traffic (1,112 wires) must stay in the band, which has 2,705 derated tracks.
-The cut uses 56% of the derated tracks in all.
-A trial global route of the placed top (ideal clocks, the platform's 0.25 adjustment on every layer) does not confirm the table yet.
-It overflows on 10.5% of the die, most on M6 (about 80,000 of the 134,000 overflowing tracks), and is tightest at 143% near (490, 240), the mouth of bank 2's logic channel.
+The cut uses 50% of the derated tracks in all.
+The bank traffic (about 1,010 wires) has the macros and the belt, 3,311 derated tracks, and the three buses (1,555 wires) have the belt and the partition row.
+Over the two macros that abut between the channels of banks 0 and 1 (and of banks 2 and 3), the write bus and the read chain alone need about 1,030 of the 1,253 tracks, which is the densest part of the top.
+The belt is 52.86 tall because the bank traffic that the macros cannot hold runs under them, beside the buses.
+
+Global routing
+~~~~~~~~~~~~~~
+
+The placed top is routed globally on M2 to M7 (clocks on M4 to M7, ideal), with 0.25 of every layer kept back, as ``make top_place top_groute`` does.
+The overflow below is counted against that derated capacity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Usage
+     - Overflow (tracks)
+   * - M2
+     - horizontal
+     - 18.9%
+     - 273
+   * - M3
+     - vertical
+     - 8.2%
+     - 1
+   * - M4
+     - horizontal
+     - 44.7%
+     - 809
+   * - M5
+     - vertical
+     - 19.6%
+     - 4
+   * - M6
+     - horizontal
+     - 31.3%
+     - 5,724
+   * - M7
+     - vertical
+     - 14.9%
+     - 768
+   * - Total
+     -
+     - 22.2%
+     - 7,579
+
+Every gcell edge that exceeds the derated capacity still has free tracks, and 0.2% of the die asks for more than detailed routing fills with ease, at most 109% near (511, 320), over the high macro of bank 2.
+The router's own routability check finds that the design will route.
+Most of the remaining overflow is M6 over the abutting macros named above, and M7 where the buses drop to the partition pins at the north edge of partitions 1 to 6.
+With 0.15 kept back on M6 and M7 instead, which carry no cell pins, the overflow falls to 57 tracks, but 3% of the die then asks for more than detailed routing fills with ease, so the general 0.25 is kept.
+
+Without the taller belt, the gather chain and the bus layers, the same route overflows by 133,855 tracks (79,975 on M6), with 10.5% of the die above 100% and 143% at the mouth of the logic channel of bank 2.
 The same trial on the placed partition overflows on one gcell edge, at 111% near its north pins.
 
 Power grid
@@ -412,7 +481,7 @@ The partitions' chains pass straight through to their own ports.
      - Flops per chain
    * - ``scan_in[66:64]`` to ``scan_out[66:64]``
      - ``core_clk``
-     - 2,236 to 2,237
+     - 2,232
    * - ``scan_in[67]`` to ``scan_out[67]``
      - ``apb_clk``
      - 53
@@ -442,14 +511,15 @@ The SRAM views are typical only.
      - 0
      - ``u_rx_fifo.rd_select[38]`` to ``u_rx_fifo.word_data[21]``
    * - ``rcl_top``
-     - 50,213
-     - 6,843
-     - 8.7%
-     - -50.7
-     - -533
-     - ``u_tm_pipe.west_data[314]`` to ``u_tm_pipe.tm_out_data[314]``, the traffic manager bus between its stages
+     - 48,957
+     - 6,070
+     - 6.9%
+     - +10.5
+     - 0
+     - ``u_port0`` to ``u_arbiter.prs_data[450]``, through the seven stages of the gather chain
 
-Of the top's 25 failing endpoints, 24 are on the traffic manager bus, whose 770 of wire are timed here with the average wire of all layers rather than the M6 that the plan gives it.
-The other is ``u_arbiter.loop_out_event`` at -32 ps.
-The top still breaks the slew limit on three inverters of the bus, by up to 6 ps.
-Repair added buffers to the top's 23,022 synthesized cells until buffers are half of its cells, mostly on the broadcast, the gather and the bus.
+The top meets its slew, capacitance and fanout limits after placement.
+Of its 48,957 cells, 13,572 are buffers, most of them on the broadcast, the gather and the traffic manager bus.
+
+On the global routes of the trial the same paths are timed with the routed wire, and the top misses by up to 561 ps (TNS -410 ns), on the broadcast, the gather and the traffic manager bus.
+Their routed nets carry about twice the capacitance of the placement's estimate, so the repair after global routing must rebuffer them, and the top's placed figures hold only once it does.

@@ -18,10 +18,10 @@ export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram7_256x256.lib \
   $(PORT_VIEWS)/rcl_port_ss.lib
 
 # floorplan
-export DIE_AREA ?= 0 0 809.136 323.19
-export CORE_AREA ?= 0.432 1.08 808.704 322.11
+export DIE_AREA ?= 0 0 809.136 333.99
+export CORE_AREA ?= 0.432 1.08 808.704 332.91
 export FOOTPRINT_TCL = $(FLOW_DIR)/rcl_top/floorplan.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/rcl_top/post_floorplan.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/common/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/rcl_top/pdn.tcl
 export MACRO_PLACE_HALO = 1 1
@@ -32,9 +32,11 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/tools/rcl_top_buses.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/tools/rcl_top_buses.tcl
 export PLACE_DENSITY = 0.45
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export TNS_END_PERCENT = 100
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/common/dont_use.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/rcl_top/pre_repair.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/rcl_top/repair_bus.tcl

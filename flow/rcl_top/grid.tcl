@@ -3,7 +3,7 @@ set partition_x0 5.04
 set partition_y0 4.32
 set partition_channel 5.04
 
-set macro_y 238.08
+set macro_y 248.88
 set bank_x {90.72 175.22 459.72 544.22}
 set bank_channel 18.0
 set middle_x0 259.72
@@ -28,3 +28,6 @@ set m7_width 0.544
 set m7_spacing 0.416
 set m7_pitch 43.2
 set m7_offset 10.08
+
+# global routing capacity kept back per layer
+set route_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}

@@ -40,6 +40,7 @@ if {[llength $bus_buffers] == 0} {
 }
 utl::info FLW 151 "[llength $bus_buffers] buffers taken off the traffic manager bus"
 remove_buffers {*}$bus_buffers
+source $::env(PROJECT_DIR)/tools/rcl_top_buses.tcl
 
 estimate_parasitics -placement
 repair_design

@@ -1,0 +1,2 @@
+source $::env(FLOW_DIR)/rcl_top/gather_chain.tcl
+source $::env(FLOW_DIR)/common/scan_swap.tcl
