@@ -102,7 +102,7 @@ PORT_VIEW = FLOW_ODB=$(PORT_RESULTS)/3_6_place_repair_timing.odb FLOW_SDC=$(PORT
 # top
 # the level's stages start again when the content of a netlist, constraint or
 # layout script changes
-$(eval $(call content_stamp,flow-rcl_top,$(TOP_NETLIST) $(TOP_SDC) $(wildcard flow/rcl_top/* flow/common/*) tools/flow.mk))
+$(eval $(call content_stamp,flow-rcl_top,$(TOP_NETLIST) $(TOP_SDC) $(wildcard flow/rcl_top/* flow/common/*) tools/flow.mk tools/rcl_top_buses.tcl))
 $(BUILD_DIR)/stamps/flow-rcl_top.sha: $(TOP_NETLIST)
 $(TOP_RESULTS)/1_2_yosys.v: $(BUILD_DIR)/stamps/flow-rcl_top.sha
 	mkdir -p $(@D)
@@ -131,9 +131,9 @@ top_place: top_floorplan
 # congestion picture
 TOP_LIBS = $(SS_LIBS) $(MACRO_SS_LIBS) $(PORT_VIEWS)/rcl_port_ss.lib
 top_groute: top_place
-	FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) FLOW_LIBS='$(TOP_LIBS)' \
+	FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) FLOW_LIBS='$(TOP_LIBS)' FLOW_BUS_HOOK=$(CURDIR)/tools/rcl_top_buses.tcl \
 	  FLOW_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb FLOW_SDC=$(TOP_RESULTS)/3_place.sdc \
-	  FLOW_OUT=$(TOP_RESULTS)/5_1_grt.odb FLOW_CONGESTION=$(TOP_WORK)/congestion.rpt \
+	  FLOW_OUT=$(TOP_RESULTS)/3_groute.odb FLOW_CONGESTION=$(TOP_WORK)/congestion.rpt \
 	  $(LAYPNR) -exit -threads $(FLOW_THREADS) $(CURDIR)/flow/rcl_top/groute.tcl > $(TOP_WORK)/groute.log
 	python3 flow/rcl_top/congestion_map.py --report $(TOP_WORK)/congestion.rpt \
 	  --def $(TOP_RESULTS)/3_6_place_repair_timing.def --lef $(MACRO_LEFS) $(PORT_VIEWS)/rcl_port.lef \
