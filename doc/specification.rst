@@ -510,14 +510,14 @@ The broadcast, staging, grant and status pins, ``core_clk`` and ``core_rst_n`` a
 Top
 ~~~
 
-The top is 809.136 x 323.19 um (2.5:1) and routes on M1 to M7.
+The top is 809.136 x 333.99 um (2.42:1) and routes on M1 to M7.
 The eight partitions stand in port order along the south edge, with channels of 5.04 um between them.
 Their origins lie on a 0.144 um grid in x, where the M3 and M5 tracks of both levels meet, and on a 4.32 um grid in y, where the rows and the M4 and M6 tracks meet.
-A belt of logic rows above the partition row holds the broadcast and gather logic.
+A belt of logic rows 52.86 um tall between the partition row and the macros holds the broadcast and gather logic.
 
 The band along the north edge holds, from west to east, the APB registers and the first traffic manager stage, banks 0 and 1, the return ingress, read capture, context table and reentry unit, banks 2 and 3, and the arbiter, parser output register and second traffic manager stage.
 Each bank is an MY macro and an R0 macro whose pin edges face one common logic channel of 18 um.
-The macros keep R0 or MY because their pins are on M4 along one 84 um edge, and that sets the band's height of about 110 um, so the top comes out at 2.5:1 rather than 3:1.
+The macros keep R0 or MY because their pins are on M4 along one 84 um edge, and that sets the band's height of about 110 um and the belt below it, so the top comes out at 2.42:1 rather than 3:1.
 
 Top pins are placed as follows: ``mac*``, ``rx_clk_*``, ``rx_rst_n_*`` and each partition's scan ports on the south edge under their partition, ``ret_*`` on the north edge over the west half of the middle, ``prs_*`` on the north edge at the east end, ``core_clk`` and ``core_rst_n`` at the middle of the north edge, ``apb_*``, ``scan_en``, the top's scan ports and ``tm_in_*`` on the west edge, and ``tm_out_*`` on the east edge.
 
@@ -526,7 +526,7 @@ East-west tracks
 
 Over a macro only M6 runs east-west, and over a partition only M6 is free, so east-west wiring is the top's scarce resource.
 The write bus leaves the middle toward both bank pairs, and the bank select is chained from the outer bank toward the capture flop in the middle, so the bank traffic stays in the band.
-The traffic manager bus runs on M6 over the partition row, beside the broadcast and the gather.
+The traffic manager bus, the broadcast and the gather are held to M4 to M7 along the partition row. The gather is a chain of OR2 gates in port order toward the east end, so each cut carries it once.
 The worst cut runs through bank 1, between banks 0 and 1 and the middle.
 
 Shrew-RCL floorplan counts the cut (section East-west tracks).

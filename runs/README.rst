@@ -69,3 +69,13 @@ The record of each run is in the file of the same name.
      - n/a
      - n/a
      - n/a
+   * - ``r05_top_groute``
+     - rcl_top
+     - global route after placement
+     - \+10.5 placed, −561 after global route
+     - 0 placed, −410,000 after global route
+     - not timed
+     - 7,579 tracks
+     - not routed
+     - see record
+     - 48,957
