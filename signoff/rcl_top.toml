@@ -118,3 +118,8 @@ reason = "the metadata bits that the partition ties to 0 (port number and reserv
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[*]"]
 reason = "registers are word-aligned, a transfer starts on apb_psel and waits in apb_pready, and only CTRL bit 0 is written; any write clears a counter"
+
+[[allow]]
+what = "unread_input"
+names = ["ret_meta[60]", "ret_meta[61]", "ret_meta[62]", "ret_meta[63]"]
+reason = "bits 63 to 60 of the first chunk's return-stream metadata are reserved and ignored"
