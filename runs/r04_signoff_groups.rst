@@ -33,8 +33,8 @@ This is what CI runs at every landing, with the partition taken through placemen
      - placed DEF of ``r02_port_place``
    * - rcl_top
      - crossings, structure
-     - not judged (see below)
-     - placed DEF
+     - crossings PASS; structure PASS once the reserved bits were listed
+     - placed DEF of ``r05_top_groute``
 
 Lines from the reports:
 
@@ -56,6 +56,6 @@ Each of them needs a directed test, which is not written yet.
 
 At the top, the first crossings run loaded the partition's timing views at every corner, which were then written only at SS; the flow now writes one view a corner.
 The next run stopped in netlist reading, because a buffer that the layout scripts inserted on the gather chain has the same name as a net.
-The top's crossings and structure are therefore not judged yet, and stand in the pending list.
+Once the nets were renamed, the top's crossings passed (12 of 12 items, with the raw resets to the partitions, the scan inputs and the partitions' constant metadata bits listed as taken on their reasons), and structure passed but for four reserved bits of the return-stream metadata, which are now listed.
 
 The flow's own check of the placed partition (legality with ``check_placement``, supply connection with ``check_power_grid`` on VDD and VSS, and ``check_setup`` for unconstrained endpoints and unclocked registers) passes, and failed as it should when run with constraints that lacked ``rx_clk`` (17,742 unclocked register pins, 35,608 unconstrained endpoints).
