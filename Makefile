@@ -24,7 +24,7 @@ include tools/tools.mk
 include tools/flow.mk
 include model/model.mk
 
-.PHONY: all place early bench ci ci-bench ci-flow ci-equivalence ci-early ci-floorplan signoff lock clean
+.PHONY: all place early bench ci ci-bench ci-flow ci-equivalence ci-early ci-floorplan ci-logic signoff lock clean
 
 all: place
 
@@ -56,7 +56,13 @@ ci-early: port_place synth-rcl_top
 
 ci-floorplan: check_floorplan_port check_floorplan_bad
 
-ci: ci-bench ci-flow ci-equivalence ci-early ci-floorplan
+# crossings and netlist structure of the placed partition
+ci-logic: port_place
+	rm -rf $(BUILD_DIR)/signoff/logic_rcl_port
+	$(SIGNOFF) run signoff/rcl_port.toml --only crossings,structure -j $(SIGNOFF_THREADS) \
+	  -D def=$(PORT_RESULTS)/3_6_place_repair_timing.def --out $(BUILD_DIR)/signoff/logic_rcl_port
+
+ci: ci-bench ci-flow ci-equivalence ci-early ci-floorplan ci-logic
 
 # every level from a clean checkout to GDS, then the whole sign-off of each
 signoff:
