@@ -61,6 +61,8 @@ A reset input passes two flip-flops, and a register with a synchronous reset act
 The bench therefore leaves one edge open at each boundary.
 A MAC word is accepted for certain when the reset inputs of its port were high at the two previous ``rx_clk`` edges, discarded for certain when they were low at both, and may go either way otherwise.
 A frame that meets the open edge may arrive whole, cut with the error bit, or not at all, and the scoreboard checks that a cut frame keeps every word written before the reset.
+At the release of a receive reset the open edge is narrower, because the port discards words until the next start word after the reset.
+A start word that meets the release is taken or discarded together with its whole frame, so that frame may be lost but never cut.
 Outputs are held to the reset state from the third edge after the input falls to the second after it rises (``prs_block_reset``, ``apb_pready``, ``tm_out_valid`` with its two extra cycles).
 
 Reference model
@@ -68,6 +70,7 @@ Reference model
 
 Line frames carry their sequence number and port in bytes 0 to 2, and looped frames carry a unique ``arrival``, so the scoreboard can name each frame that starts at the parser.
 For each port the model keeps a list of line frames in MAC order and a list of looped frames in the order in which they were stored.
+The drivers put random bytes past the end of a frame in its last MAC word and its last return-stream chunk, and random ``mac<p>_empty`` and ``mac<p>_error`` on MAC words other than the end word, where the interface says that they are ignored.
 A looped frame's expected bytes are its stored bytes from ``strip`` on, with ``passes`` + 1, ``offset`` + ``strip`` and ``arrival``.
 
 Some outcomes depend on state that the pins do not show, and the model keeps them open:
@@ -90,6 +93,8 @@ Checks
    * - ``passes``, ``offset`` and ``arrival`` on the first chunk of a looped frame, 0 elsewhere, reserved bits 0
      - scoreboard
    * - Chunks of one frame contiguous per port, every chunk but the last carrying 64 bytes, an empty chunk only as a closing error chunk
+     - scoreboard
+   * - Bytes past the chunk's ``bytes`` count are 0 on every chunk, line and looped, the closing error chunk included
      - scoreboard
    * - Frames of one port in order, no frame lost that must arrive, no frame arriving that cannot
      - scoreboard
@@ -136,7 +141,7 @@ A failing run prints ``BENCH FAIL`` with an ``$error``, and a watchdog ends a ru
      - Three rounds of withheld credits returned one at a time, ``CREDITS`` while withheld credits run out, a parser draining at 30%, and a case in which a line frame and a looped frame wait on one port at a frame boundary, where the line frame must go first.
    * - ``resets_rx``
      - Line and looped traffic on all ports.
-     - Each ``rx_rst_n_<p>`` alone at 20.5 ns, at random points, once cutting a frame and once with a start word in the first cycle after it ends. Receive resets of ports 6 and 7 with a backlog in their FIFOs. ``STATUS`` during a long receive reset. A receive reset swept over eight ``core_clk`` cycles after the tenth word of a frame. Last, a frame on every port cut by its receive reset with no frame after it, so that only the reset can close it. Other ports, looped frames and words already in the FIFO are not disturbed.
+     - Each ``rx_rst_n_<p>`` alone at 20.5 ns, at random points, once cutting a frame, once with a start word in the first cycle after it ends, and once with the start word at the first ``rx_clk`` edge that sees the reset input high, where the close must fall after the last word written before the reset and not after the new start word. Receive resets of ports 6 and 7 with a backlog in their FIFOs. ``STATUS`` during a long receive reset. A receive reset swept over eight ``core_clk`` cycles after the tenth word of a frame. Last, a frame on every port cut by its receive reset with no frame after it, so that only the reset can close it. Other ports, looped frames and words already in the FIFO are not disturbed.
    * - ``resets_core``
      - Line, looped and traffic manager traffic.
      - ``core_rst_n`` alone at 64 ns, at a random point and inside a return-stream frame, with a MAC start word and a return-stream chunk in the first cycle after it. An APB read and write that meet the core reset. A core reset with about 9 chunks in the parser and 7 credits outstanding. ``apb_rst_n`` alone at 80 ns in the access phase of a read, then a read in the first cycle after it. ``apb_rst_n`` swept in 10 ns steps over a ``CTRL`` write, which must either take effect or be lost. All resets together, each at its minimum length.
@@ -194,8 +199,33 @@ Port 4 alone stays below the bound of 0.29 chunk per cycle that the Shrew-RCL sp
 Every credit measured arrived after 5 cycles, so the 6-cycle case of section Credit loop did not occur.
 
 All eleven runs pass on the RTL with seeds 1 to 5, and with seed 1 in the four-state simulator.
-They take 6.0 s of simulation in the sign-off build (0.2 s to 0.8 s each), and 29 s with the command above (1.5 s to 3.8 s each).
-In the sign-off checks the runs reach 99.7% of the RTL's lines and 229 of its 230 branches, and they catch 26 of 30 drawn mutants and 19 of 20 in control logic.
+They take 5.5 s to 6.5 s of simulation in the sign-off builds (0.4 s to 0.9 s each).
+In the sign-off checks the runs reach 99.7% of the RTL's lines and 229 of its 230 branches.
+They catch all 30 drawn mutants of ``rcl_port`` and 18 of its 20 in control logic, and 26 of 30 drawn mutants of ``rcl_top`` and 19 of its 20 in control logic.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Each mutant below was also applied to a copy of the RTL and run through all eleven runs, and none of them failed.
+None of them changes a behaviour that the Shrew-RCL interface or the Shrew-RCL specification defines at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Effect and reason
+   * - ``rcl_rx_fifo``, ``fifo_idle`` with the pointer comparison stuck at 1
+     - The FIFO counts as idle in the one cycle in which a new word is visible in ``core_clk`` but not yet in the word register, so a looped frame that becomes ready in exactly that cycle goes ahead of the line frame. The specification places the line-first boundary at the cycle in which the word becomes visible, and the pins fix that cycle only to within the one-cycle uncertainty of the pointer synchronizer.
+   * - ``rcl_rx_fifo``, ``wr_en_q`` stuck at 1 in the clock-gate enable of one word
+     - Equivalent. The word is also written while the allocation pointer rests on it, and that word is always free. The last write before the pointer moves on stores the right data, and the pointer reaches ``core_clk`` only after that write.
+   * - ``rcl_merge``, bit 0 of the next source stuck at 0 (port 0)
+     - The merge drops a line frame after each chunk and picks it again, which costs one cycle per line chunk. No looped frame can enter between the chunks, because the gearbox holds the line frame open. A backlog of one port then drains at one chunk in 6 cycles instead of 5. The documents give no figure for that rate, and every bound that they give still holds.
+   * - ``rcl_apb_regs``, ``apb_state[1]`` inverted in the ``apb_pready`` logic
+     - ``apb_pready`` stays 1 for one more ``apb_clk`` cycle, which falls in the setup phase of the next transfer or in an idle cycle, where an APB master does not sample it.
+   * - ``rcl_arbiter``, the reset of the push register removed
+     - Equivalent for a core reset of the minimum length. The register keeps the last ``stg_push`` for the first cycle of the reset, but the mirror that it feeds is held in reset in the next cycle, and each partition's ``stg_push`` is 0 from the same edge.
+   * - ``rcl_regfile_128x64``, read enable stuck at 1
+     - Equivalent at the pins. The context table's read data is used only in the cycle after an enabled read, so reads while idle change only the macro's power.
 
 Not covered
 -----------

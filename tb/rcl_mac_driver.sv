@@ -23,6 +23,9 @@ module rcl_mac_driver (
   // abandon the frame being sent when the port goes into reset, and start the next one
   // in the first cycle after the reset ends
   bit follow_reset = 0;
+  // with follow_reset, start the next frame at the first edge that sees the reset released, so
+  // that its start word meets the release in the port's reset synchronizer
+  bit early_start = 0;
 
   int bank = 0;
   int remaining = 0;
@@ -71,7 +74,7 @@ module rcl_mac_driver (
 
   always @(posedge rx_clk) begin
     bit reset_ok;
-    reset_ok = rst_n && reset_seen;
+    reset_ok = rst_n && (reset_seen || early_start);
     reset_seen = rst_n;
 
     if (rate_limited) begin

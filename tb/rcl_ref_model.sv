@@ -4,6 +4,7 @@ package rcl_ref_model_pkg;
   typedef enum int {
     WORD_REJECT,
     WORD_UNSURE,
+    WORD_RELEASE,
     WORD_ACCEPT
   } word_state_e;
 
@@ -158,7 +159,9 @@ package rcl_ref_model_pkg;
         if (data[23:16] != 8'(8'hA0 | port))
           bench_error($sformatf("bench: MAC start word of port %0d carries no frame tag", port));
         frame = new(port, 0, id);
-        frame.may_lose = (state == WORD_UNSURE) || core_window;
+        // a start word that meets the release of the receive reset is taken or discarded
+        // together with its whole frame, so such a frame may be lost but never cut
+        frame.may_lose = (state == WORD_UNSURE) || (state == WORD_RELEASE) || core_window;
         if (allow_overflow) begin
           frame.may_lose = 1;
           frame.may_cut = 1;

@@ -48,6 +48,12 @@ package rcl_scoreboard_pkg;
         bench_error($sformatf("port %0d: empty chunk that is not a closing error chunk", port));
       if (error && !last)
         bench_error($sformatf("port %0d: error bit on a chunk that is not last", port));
+      for (int i = bytes; i < 64; i++)
+        if (data[8*i +: 8] !== 8'h00) begin
+          bench_error($sformatf("port %0d: byte %0d is %h past the chunk's %0d bytes (meta %h)", port, i,
+                                data[8*i +: 8], bytes, meta));
+          break;
+        end
       if (!(start && looped) && meta[49:14] != 0)
         bench_error($sformatf("port %0d: passes, offset or arrival set on a %s chunk (%h)",
                               port, looped ? "later looped" : "line", meta));

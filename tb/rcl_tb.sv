@@ -432,6 +432,8 @@ module rcl_tb;
         state = WORD_REJECT;
       else if (rx_state == WORD_ACCEPT && core_state == WORD_ACCEPT)
         state = WORD_ACCEPT;
+      else if (rx_state == WORD_UNSURE && rx_history[0] && core_state == WORD_ACCEPT)
+        state = WORD_RELEASE;
       else
         state = WORD_UNSURE;
       if (bench_checks_on && trace && mac_valid[p])
@@ -503,16 +505,40 @@ module rcl_tb;
     endcase
   endfunction
 
-  function automatic void mac_follow_reset(int port, bit on);
+  function automatic void mac_follow_reset(int port, bit on, bit early = 0);
     case (port)
-      0: u_mac0.follow_reset = on;
-      1: u_mac1.follow_reset = on;
-      2: u_mac2.follow_reset = on;
-      3: u_mac3.follow_reset = on;
-      4: u_mac4.follow_reset = on;
-      5: u_mac5.follow_reset = on;
-      6: u_mac6.follow_reset = on;
-      7: u_mac7.follow_reset = on;
+      0: begin
+        u_mac0.follow_reset = on;
+        u_mac0.early_start = early;
+      end
+      1: begin
+        u_mac1.follow_reset = on;
+        u_mac1.early_start = early;
+      end
+      2: begin
+        u_mac2.follow_reset = on;
+        u_mac2.early_start = early;
+      end
+      3: begin
+        u_mac3.follow_reset = on;
+        u_mac3.early_start = early;
+      end
+      4: begin
+        u_mac4.follow_reset = on;
+        u_mac4.early_start = early;
+      end
+      5: begin
+        u_mac5.follow_reset = on;
+        u_mac5.early_start = early;
+      end
+      6: begin
+        u_mac6.follow_reset = on;
+        u_mac6.early_start = early;
+      end
+      7: begin
+        u_mac7.follow_reset = on;
+        u_mac7.early_start = early;
+      end
       default: ;
     endcase
   endfunction
@@ -1016,13 +1042,14 @@ module rcl_tb;
     loop_traffic(256, 1024, 80);
     wait_ns(300.0);
 
-    // each receive reset alone at its minimum length, once mid-frame and once with a start right after it
-    for (int round = 0; round < 2; round++) begin
+    // each receive reset alone at its minimum length, once mid-frame, once with a start right after
+    // it and once with a start at the release itself
+    for (int round = 0; round < 3; round++) begin
       foreach (order[i])
         order[i] = i;
       order.shuffle();
       foreach (order[i]) begin
-        mac_follow_reset(order[i], round == 1);
+        mac_follow_reset(order[i], round > 0, round == 2);
         wait_ns(real'($urandom_range(120, 20)));
         rx_reset(order[i], 20.5);
       end
