@@ -59,3 +59,8 @@ The next run stopped in netlist reading, because a buffer that the layout script
 Once the nets were renamed, the top's crossings passed (12 of 12 items, with the raw resets to the partitions, the scan inputs and the partitions' constant metadata bits listed as taken on their reasons), and structure passed but for four reserved bits of the return-stream metadata, which are now listed.
 
 The flow's own check of the placed partition (legality with ``check_placement``, supply connection with ``check_power_grid`` on VDD and VSS, and ``check_setup`` for unconstrained endpoints and unclocked registers) passes, and failed as it should when run with constraints that lacked ``rx_clk`` (17,742 unclocked register pins, 35,608 unconstrained endpoints).
+
+Two bench checks were then added for the survivors: zero bytes past every chunk's count at the parser pins, and a start word that meets the release of a receive reset.
+They catch the decap's and the FIFO's end-byte masks and the receive-reset status edge, each seen failing on a copy of the RTL with that mutant.
+The partition's mutants rose to 30 of 30 and 18 of 20 in control logic (300 s); the top's stayed at 26 of 30 and 19 of 20 (818 s).
+The survivors left are listed in the Shrew-RCL verification document, section Surviving mutants, with the reason that each shows no difference at the pins that the documents define.
