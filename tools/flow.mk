@@ -178,3 +178,54 @@ port_checks: port_place
 	  $(LAYPNR) -exit -threads $(FLOW_THREADS) $(CURDIR)/flow/common/check_placed.tcl > $(PORT_WORK)/check_placed.log 2>&1 \
 	  || (tail -20 $(PORT_WORK)/check_placed.log; exit 1)
 	grep -F "placed check: pass" $(PORT_WORK)/check_placed.log
+
+# clock tree, routing and finish of the partition
+# From the tree on, setup is repaired at the slow corner and hold at the fast
+# one with a margin, and routing takes eight threads.
+PORT_ROUTE_THREADS := 8
+PORT_CORNERS = CORNERS='slow fast' SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES)' FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES)' \
+  HOLD_SLACK_MARGIN=5
+PORT_LATE_ORFS = $(PORT_ORFS) $(PORT_CORNERS) NUM_CORES=$(PORT_ROUTE_THREADS)
+PORT_STAGE_REPORT = FLOW_ODB=$(PORT_RESULTS)/$(1).odb FLOW_SDC=$(PORT_RESULTS)/$(2).sdc FLOW_LIBS='$(3)' \
+  FLOW_SDC_COPY=$(PORT_WORK)/$(5:.rpt=.sdc) FLOW_PARASITICS=$(4) FLOW_HOME=$(FLOW_HOME) \
+  $(LAYPNR) -exit -threads $(PORT_ROUTE_THREADS) $(CURDIR)/flow/rcl_port/report_stage.tcl > $(PORT_WORK)/$(5)
+
+.PHONY: port_cts port_groute port_route port_final port_routed_abstract
+port_cts: port_place
+	$(PORT_LATE_ORFS) cts
+	$(call PORT_STAGE_REPORT,4_cts,4_cts,$(SS_LIBS),placement,cts_ss.rpt)
+	$(call PORT_STAGE_REPORT,4_cts,4_cts,$(FF_LIBS),placement,cts_ff.rpt)
+	grep -A1 "^worst slack\|^tns\|^hold buffers\|^slvt" $(PORT_WORK)/cts_ss.rpt $(PORT_WORK)/cts_ff.rpt
+
+port_groute: port_cts
+	$(PORT_LATE_ORFS) grt
+	FLOW_GUIDES=$(PORT_RESULTS)/route.guide $(call PORT_STAGE_REPORT,5_1_grt,5_1_grt,$(SS_LIBS),groute,groute_ss.rpt)
+	FLOW_GUIDES=$(PORT_RESULTS)/route.guide $(call PORT_STAGE_REPORT,5_1_grt,5_1_grt,$(FF_LIBS),groute,groute_ff.rpt)
+	grep -A1 "^worst slack\|^tns\|^hold buffers\|^slvt" $(PORT_WORK)/groute_ss.rpt $(PORT_WORK)/groute_ff.rpt
+	grep -A11 "^\[INFO GRT-0096\]" $(PORT_WORK)/logs/asap7/rcl_port/base/5_1_grt.log
+
+port_route: port_groute
+	$(PORT_LATE_ORFS) route
+	grep "DRT-0199\|Number of violations" $(PORT_WORK)/logs/asap7/rcl_port/base/5_2_route.log | tail -3
+
+# the DEF that sign-off reads is written again from the final database
+port_final: port_route
+	$(PORT_LATE_ORFS) finish
+	$(call FLOW_DEF,$(PORT_RESULTS)/6_final.odb,$(PORT_RESULTS)/6_final.def)
+	$(call PORT_STAGE_REPORT,6_final,6_final,$(SS_LIBS),extract,final_ss.rpt)
+	$(call PORT_STAGE_REPORT,6_final,6_final,$(FF_LIBS),extract,final_ff.rpt)
+	grep -A1 "^worst slack\|^tns\|^hold buffers\|^slvt" $(PORT_WORK)/final_ss.rpt $(PORT_WORK)/final_ff.rpt
+
+# views of the routed partition, in a folder of their own so that the top
+# keeps reading the placed ones until it is moved over
+PORT_ROUTED_VIEWS := $(PORT_WORK)/views_routed
+port_routed_abstract: port_final
+	mkdir -p $(PORT_ROUTED_VIEWS)
+	grep -v set_driving_cell $(PORT_RESULTS)/6_final.sdc > $(PORT_ROUTED_VIEWS)/rcl_port.views.sdc
+	$(call PORT_ROUTED_VIEW,ss,$(SS_LIBS),1)
+	$(call PORT_ROUTED_VIEW,tt,$(TT_LIBS),0)
+	$(call PORT_ROUTED_VIEW,ff,$(FF_LIBS),0)
+
+PORT_ROUTED_VIEW = FLOW_ODB=$(PORT_RESULTS)/6_final.odb FLOW_SDC=$(PORT_ROUTED_VIEWS)/rcl_port.views.sdc \
+	  FLOW_VIEWS=$(PORT_ROUTED_VIEWS) FLOW_LIBS='$(2)' FLOW_VIEW_CORNER=$(1) FLOW_WRITE_LEF=$(3) FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYPNR) -exit -threads $(FLOW_THREADS) $(CURDIR)/flow/rcl_port/abstract_routed.tcl > $(PORT_ROUTED_VIEWS)/abstract_$(1).log
