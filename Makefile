@@ -65,8 +65,9 @@ ci-logic: port_place
 ci: ci-bench ci-flow ci-equivalence ci-early ci-floorplan ci-logic
 
 # every level from a clean checkout to GDS, then the whole sign-off of each
-signoff:
-	@echo "signoff: routing, fill and GDS are not scripted yet; see signoff/pending" >&2
+signoff: port_final port_routed_abstract
+	$(SIGNOFF) run signoff/rcl_port.toml -j $(SIGNOFF_THREADS)
+	@echo "signoff: the top's clock tree, routing and GDS are not scripted yet; see signoff/pending" >&2
 	@exit 1
 
 clean:
