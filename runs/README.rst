@@ -79,3 +79,13 @@ The record of each run is in the file of the same name.
      - not routed
      - see record
      - 48,957
+   * - ``r06_port_route``
+     - rcl_port
+     - GDS and whole sign-off (OPEN on electrical)
+     - \+73.7
+     - 0
+     - \+1.5
+     - 3 gcell edges at global route
+     - 0
+     - 12,402 (69.6%)
+     - 62,963

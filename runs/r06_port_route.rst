@@ -182,3 +182,48 @@ The clock group of that check had not finished when this record was written, so 
 The flow's clock tree starts from the placement before its timing repair, as the stock stage does, so the changes of ``port_place``'s repair do not reach the routed layout, and the repair after the tree stands in for them.
 Density fill is not run, and the GDS merge warned that the DEF's units differ from the layout's database units.
 The top still reads the placed views, and the routed ones in ``views_routed`` have not been checked against it.
+
+Whole sign-off of the final layout
+----------------------------------
+
+A whole run of the sign-off command on the final layout, with ``--record`` (figures in runs/signoff.csv), gave:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 300 s
+   PASS  clocks       13 of 13 items passed, 1106 s
+   PASS  drc          3 of 3 items passed, 913 s
+   PASS  lvs          7 of 7 items passed, 236 s
+   PASS  ir           2 of 2 items passed, 1121 s
+   PASS  gatesim      22 of 22 items passed, 943 s
+   OPEN  electrical   11 of 13 items passed, 298 s
+         fail slew/func/SS: 13 pins over; worst u_rx_fifo.g_word[39].u_gate.u_icg/SE 0.3323 ns (at most 0.32)
+   SIGNOFF OPEN rcl_port (not signed off): 25 passed; open: electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, worst of modes and corners
+     - +73.7 ps (func, SS)
+   * - Hold slack, worst of modes and corners
+     - +1.5 ps (shift, FF); +1.7 ps (func, FF)
+   * - Clock latency, largest mean
+     - 261 ps (rx_clk, SS)
+   * - Clock skew at registers
+     - 78 ps
+   * - Port register skew
+     - 42 ps
+   * - Clock-pin slew at TT
+     - 36.3 ps
+   * - Static IR drop
+     - 0.36% (2.53 mV), against 1%
+   * - Power of the workload
+     - 6.91 mW
+   * - Utilization
+     - 69.6%
+
+The one open check is the slew on the ``scan_en`` tree, which the repair after the clock tree leaves to one BUFx2 driving 23 clock-gate SE pins.
+The functional constraints hold ``scan_en`` by case analysis, so the flow's timer does not see that net's slew; the fix is to size or split that driver after the tree, with the case analysis lifted for the repair.
+The hold margin of 1.5 ps at FF is less than the 4 to 6 ps that a block can lose in flat timing at the top, and no density fill was inserted.
