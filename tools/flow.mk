@@ -32,8 +32,9 @@ PORT_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rcl_port/config.mk WORK_HOME=$(
 TOP_WORK := $(FLOW_BUILD)/rcl_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/rcl_top/base
 PORT_VIEWS := $(PORT_WORK)/views
+PORT_ROUTED_VIEWS := $(PORT_WORK)/views_routed
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rcl_top/config.mk WORK_HOME=$(TOP_WORK) \
-  SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) PORT_VIEWS=$(PORT_VIEWS) \
+  SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) PORT_VIEWS=$(PORT_ROUTED_VIEWS) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -102,8 +103,9 @@ PORT_VIEW = FLOW_ODB=$(PORT_RESULTS)/3_6_place_repair_timing.odb FLOW_SDC=$(PORT
 # top
 # the level's stages start again when the content of a netlist, constraint or
 # layout script changes
-$(eval $(call content_stamp,flow-rcl_top,$(TOP_NETLIST) $(TOP_SDC) $(wildcard flow/rcl_top/* flow/common/*) tools/flow.mk tools/rcl_top_buses.tcl))
-$(BUILD_DIR)/stamps/flow-rcl_top.sha: $(TOP_NETLIST)
+TOP_PORT_VIEWS = $(addprefix $(PORT_ROUTED_VIEWS)/,rcl_port.lef rcl_port_ss.lib rcl_port_tt.lib rcl_port_ff.lib)
+$(eval $(call content_stamp,flow-rcl_top,$(TOP_NETLIST) $(TOP_SDC) constraints/rcl_top.shift.sdc $(wildcard flow/rcl_top/* flow/common/*) tools/flow.mk tools/rcl_top_buses.tcl $(TOP_PORT_VIEWS)))
+$(BUILD_DIR)/stamps/flow-rcl_top.sha: $(TOP_NETLIST) port_routed_abstract
 $(TOP_RESULTS)/1_2_yosys.v: $(BUILD_DIR)/stamps/flow-rcl_top.sha
 	mkdir -p $(@D)
 	rm -f $(@D)/1_synth.* $(@D)/2_* $(@D)/3_*
@@ -114,7 +116,7 @@ $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
 	rm -f $(@D)/1_synth.* $(@D)/2_* $(@D)/3_*
 	cp $< $@
 
-top_floorplan: port_abstract $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
+top_floorplan: port_routed_abstract $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_ORFS) floorplan
 	$(call FLOW_DEF,$(TOP_RESULTS)/2_floorplan.odb,$(TOP_RESULTS)/2_floorplan.def)
 
@@ -122,25 +124,10 @@ top_place: top_floorplan
 	$(TOP_ORFS) place place_repair_timing
 	$(call FLOW_DEF,$(TOP_RESULTS)/3_place.odb,$(TOP_RESULTS)/3_place.def)
 	$(call FLOW_DEF,$(TOP_RESULTS)/3_6_place_repair_timing.odb,$(TOP_RESULTS)/3_6_place_repair_timing.def,$(TOP_RESULTS)/3_6_place_repair_timing.v)
-	$(call FLOW_PICTURE,$(TOP_RESULTS)/3_6_place_repair_timing.def,$(TOP_WORK)/rcl_top_place.png,$(ASAP7_LEFS) $(MACRO_LEFS) $(PORT_VIEWS)/rcl_port.lef)
-	$(call FLOW_PICTURE,$(TOP_RESULTS)/3_6_place_repair_timing.def,$(TOP_WORK)/rcl_top_place_band.png,$(ASAP7_LEFS) $(MACRO_LEFS) $(PORT_VIEWS)/rcl_port.lef,240 190 480 333.99)
-	$(call FLOW_TIMING,$(TOP_RESULTS)/3_6_place_repair_timing.odb,$(TOP_RESULTS)/3_place.sdc,$(SS_LIBS) $(MACRO_SS_LIBS) $(PORT_VIEWS)/rcl_port_ss.lib,$(TOP_WORK)/placed_timing.rpt)
+	$(call FLOW_PICTURE,$(TOP_RESULTS)/3_6_place_repair_timing.def,$(TOP_WORK)/rcl_top_place.png,$(ASAP7_LEFS) $(MACRO_LEFS) $(PORT_ROUTED_VIEWS)/rcl_port.lef)
+	$(call FLOW_PICTURE,$(TOP_RESULTS)/3_6_place_repair_timing.def,$(TOP_WORK)/rcl_top_place_band.png,$(ASAP7_LEFS) $(MACRO_LEFS) $(PORT_ROUTED_VIEWS)/rcl_port.lef,240 190 480 333.99)
+	$(call FLOW_TIMING,$(TOP_RESULTS)/3_6_place_repair_timing.odb,$(TOP_RESULTS)/3_place.sdc,$(SS_LIBS) $(MACRO_SS_LIBS) $(PORT_ROUTED_VIEWS)/rcl_port_ss.lib,$(TOP_WORK)/placed_timing.rpt)
 	grep -A1 "^worst slack" $(TOP_WORK)/placed_timing.rpt
-
-# trial global route of the placed top, with its overflow per layer and the
-# congestion picture
-TOP_LIBS = $(SS_LIBS) $(MACRO_SS_LIBS) $(PORT_VIEWS)/rcl_port_ss.lib
-top_groute: top_place
-	FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) FLOW_LIBS='$(TOP_LIBS)' FLOW_BUS_HOOK=$(CURDIR)/tools/rcl_top_buses.tcl \
-	  FLOW_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb FLOW_SDC=$(TOP_RESULTS)/3_place.sdc \
-	  FLOW_OUT=$(TOP_RESULTS)/3_groute.odb FLOW_CONGESTION=$(TOP_WORK)/congestion.rpt \
-	  $(LAYPNR) -exit -threads $(FLOW_THREADS) $(CURDIR)/flow/rcl_top/groute.tcl > $(TOP_WORK)/groute.log
-	python3 flow/rcl_top/congestion_map.py --report $(TOP_WORK)/congestion.rpt \
-	  --def $(TOP_RESULTS)/3_6_place_repair_timing.def --lef $(MACRO_LEFS) $(PORT_VIEWS)/rcl_port.lef \
-	  --out $(TOP_WORK)/rcl_top_congestion.png
-	grep -A11 "^\[INFO GRT-0096\]" $(TOP_WORK)/groute.log
-	grep "GRT-9010\|GRT-9011\|GRT-0018" $(TOP_WORK)/groute.log
-	grep -A1 "^worst slack" $(TOP_WORK)/groute.log
 
 # floorplan and scan targets of the placed levels
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py
@@ -152,7 +139,7 @@ check_floorplan_port:
 
 check_floorplan_top:
 	$(FLOORPLAN_CHECK) --level rcl_top --def $(TOP_RESULTS)/3_6_place_repair_timing.def \
-	  --config flow/rcl_top/config.mk --lef $(ASAP7_LEFS) $(MACRO_LEFS) $(PORT_VIEWS)/rcl_port.lef
+	  --config flow/rcl_top/config.mk --lef $(ASAP7_LEFS) $(MACRO_LEFS) $(PORT_ROUTED_VIEWS)/rcl_port.lef
 
 # the bad case must fail for these reasons, and not by a crash
 FLOORPLAN_BAD = tests/cases/floorplan_bad
@@ -181,10 +168,11 @@ port_checks: port_place
 
 # clock tree, routing and finish of the partition
 # From the tree on, setup is repaired at the slow corner and hold at the fast
-# one with a margin, and routing takes eight threads.
+# one, and routing takes eight threads. The hold margin of 10 ps covers the
+# 4 to 6 ps that hold inside a partition loses in flat timing at the top.
 PORT_ROUTE_THREADS := 8
 PORT_CORNERS = CORNERS='slow fast' SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES)' FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES)' \
-  HOLD_SLACK_MARGIN=5
+  HOLD_SLACK_MARGIN=10
 PORT_LATE_ORFS = $(PORT_ORFS) $(PORT_CORNERS) NUM_CORES=$(PORT_ROUTE_THREADS)
 PORT_STAGE_REPORT = FLOW_ODB=$(PORT_RESULTS)/$(1).odb FLOW_SDC=$(PORT_RESULTS)/$(2).sdc FLOW_LIBS='$(3)' \
   FLOW_SDC_COPY=$(PORT_WORK)/$(5:.rpt=.sdc) FLOW_PARASITICS=$(4) FLOW_HOME=$(FLOW_HOME) \
@@ -216,9 +204,7 @@ port_final: port_route
 	$(call PORT_STAGE_REPORT,6_final,6_final,$(FF_LIBS),extract,final_ff.rpt)
 	grep -A1 "^worst slack\|^tns\|^hold buffers\|^slvt" $(PORT_WORK)/final_ss.rpt $(PORT_WORK)/final_ff.rpt
 
-# views of the routed partition, in a folder of their own so that the top
-# keeps reading the placed ones until it is moved over
-PORT_ROUTED_VIEWS := $(PORT_WORK)/views_routed
+# views of the routed partition, which the top reads
 port_routed_abstract: port_final
 	mkdir -p $(PORT_ROUTED_VIEWS)
 	grep -v set_driving_cell $(PORT_RESULTS)/6_final.sdc > $(PORT_ROUTED_VIEWS)/rcl_port.views.sdc
@@ -229,3 +215,45 @@ port_routed_abstract: port_final
 PORT_ROUTED_VIEW = FLOW_ODB=$(PORT_RESULTS)/6_final.odb FLOW_SDC=$(PORT_ROUTED_VIEWS)/rcl_port.views.sdc \
 	  FLOW_VIEWS=$(PORT_ROUTED_VIEWS) FLOW_LIBS='$(2)' FLOW_VIEW_CORNER=$(1) FLOW_WRITE_LEF=$(3) FLOW_HOME=$(FLOW_HOME) \
 	  $(LAYPNR) -exit -threads $(FLOW_THREADS) $(CURDIR)/flow/rcl_port/abstract_routed.tcl > $(PORT_ROUTED_VIEWS)/abstract_$(1).log
+
+# clock tree, routing and finish of the top
+# As in the partition, setup is repaired at the slow corner and hold at the
+# fast one, each corner with the memories and the partition's own view. The
+# top's paths are timed the same way flat, so its hold margin is 5 ps.
+TOP_CORNER_LIBS_SS = $(SS_LIBS) $(MACRO_SS_LIBS) $(PORT_ROUTED_VIEWS)/rcl_port_ss.lib
+TOP_CORNER_LIBS_FF = $(FF_LIBS) $(MACRO_SS_LIBS) $(PORT_ROUTED_VIEWS)/rcl_port_ff.lib
+TOP_CORNERS = CORNERS='slow fast' SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $(MACRO_SS_LIBS) $(PORT_ROUTED_VIEWS)/rcl_port_ss.lib' \
+  FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $(MACRO_SS_LIBS) $(PORT_ROUTED_VIEWS)/rcl_port_ff.lib' HOLD_SLACK_MARGIN=5
+TOP_LATE_ORFS = $(TOP_ORFS) $(TOP_CORNERS) NUM_CORES=$(PORT_ROUTE_THREADS)
+TOP_STAGE_REPORT = FLOW_ODB=$(TOP_RESULTS)/$(1).odb FLOW_SDC=$(TOP_RESULTS)/$(2).sdc FLOW_LIBS='$(3)' \
+  FLOW_SDC_COPY=$(TOP_WORK)/$(5:.rpt=.sdc) FLOW_PARASITICS=$(4) FLOW_HOME=$(FLOW_HOME) \
+  $(LAYPNR) -exit -threads $(PORT_ROUTE_THREADS) $(CURDIR)/flow/rcl_port/report_stage.tcl > $(TOP_WORK)/$(5)
+
+.PHONY: top_cts top_route top_final
+top_cts: top_place
+	$(TOP_LATE_ORFS) cts
+	$(call TOP_STAGE_REPORT,4_cts,4_cts,$(TOP_CORNER_LIBS_SS),placement,cts_ss.rpt)
+	$(call TOP_STAGE_REPORT,4_cts,4_cts,$(TOP_CORNER_LIBS_FF),placement,cts_ff.rpt)
+	grep -A1 "^worst slack\|^tns\|^hold buffers\|^slvt" $(TOP_WORK)/cts_ss.rpt $(TOP_WORK)/cts_ff.rpt
+
+top_groute: top_cts
+	$(TOP_LATE_ORFS) grt
+	FLOW_GUIDES=$(TOP_RESULTS)/route.guide $(call TOP_STAGE_REPORT,5_1_grt,5_1_grt,$(TOP_CORNER_LIBS_SS),groute,groute_ss.rpt)
+	FLOW_GUIDES=$(TOP_RESULTS)/route.guide $(call TOP_STAGE_REPORT,5_1_grt,5_1_grt,$(TOP_CORNER_LIBS_FF),groute,groute_ff.rpt)
+	grep -A1 "^worst slack\|^tns\|^hold buffers\|^slvt" $(TOP_WORK)/groute_ss.rpt $(TOP_WORK)/groute_ff.rpt
+	grep -A11 "^\[INFO GRT-0096\]" $(TOP_WORK)/logs/asap7/rcl_top/base/5_1_grt.log
+	$(call FLOW_DEF,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_RESULTS)/5_1_grt.def)
+	python3 flow/rcl_top/congestion_map.py --report $(TOP_WORK)/reports/asap7/rcl_top/base/congestion.rpt \
+	  --def $(TOP_RESULTS)/5_1_grt.def --lef $(MACRO_LEFS) $(PORT_ROUTED_VIEWS)/rcl_port.lef \
+	  --out $(TOP_WORK)/rcl_top_congestion.png
+
+top_route: top_groute
+	$(TOP_LATE_ORFS) route
+	grep "DRT-0199\|Number of violations" $(TOP_WORK)/logs/asap7/rcl_top/base/5_2_route.log | tail -3
+
+top_final: top_route
+	$(TOP_LATE_ORFS) finish
+	$(call FLOW_DEF,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.def)
+	$(call TOP_STAGE_REPORT,6_final,6_final,$(TOP_CORNER_LIBS_SS),extract,final_ss.rpt)
+	$(call TOP_STAGE_REPORT,6_final,6_final,$(TOP_CORNER_LIBS_FF),extract,final_ff.rpt)
+	grep -A1 "^worst slack\|^tns\|^hold buffers\|^slvt" $(TOP_WORK)/final_ss.rpt $(TOP_WORK)/final_ff.rpt
