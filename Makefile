@@ -22,6 +22,8 @@ FORCE:
 
 include tools/tools.mk
 include tools/flow.mk
+include tools/gatesim.mk
+include tools/targets.mk
 include model/model.mk
 
 .PHONY: all place early bench ci ci-bench ci-flow ci-equivalence ci-early ci-floorplan ci-logic signoff lock clean
@@ -39,8 +41,8 @@ bench:
 
 ci-bench:
 	rm -rf $(BUILD_DIR)/signoff/ci_rcl_port $(BUILD_DIR)/signoff/ci_rcl_top
-	$(SIGNOFF) run signoff/rcl_port.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/ci_rcl_port
-	$(SIGNOFF) run signoff/rcl_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/ci_rcl_top
+	$(SIGNOFF) run signoff/rcl_port.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/ci_rcl_port
+	$(SIGNOFF) run signoff/rcl_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/ci_rcl_top
 
 # the partition through global placement, with the flow's own checks
 ci-flow: port_place port_checks
@@ -65,10 +67,13 @@ ci-logic: port_place
 ci: ci-bench ci-flow ci-equivalence ci-early ci-floorplan ci-logic
 
 # every level from a clean checkout to GDS, then the whole sign-off of each
-signoff: port_final port_routed_abstract
-	$(SIGNOFF) run signoff/rcl_port.toml -j $(SIGNOFF_THREADS)
-	@echo "signoff: the top's clock tree, routing and GDS are not scripted yet; see signoff/pending" >&2
-	@exit 1
+# and the project's own target checks, all of them run before the verdict
+signoff: top_final
+	status=0; \
+	$(SIGNOFF) run signoff/rcl_port.toml -j $(SIGNOFF_THREADS) || status=1; \
+	$(SIGNOFF) run signoff/rcl_top.toml -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) -k targets targets_port scan_shift_sim four_state_reset_sim || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)/*

@@ -197,9 +197,21 @@ for {set left [expr {$chain_count - [llength $domains]}]} {$left > 0} {incr left
   incr share($longest)
 }
 
+# Chains start and end at the edge that holds the scan ports. For ports on
+# the west edge the axes are swapped, so that each strip runs east along its
+# south half and back west along its north half.
+set ::scan_edge [expr {[info exists ::env(SCAN_PORT_EDGE)] ? $::env(SCAN_PORT_EDGE) : "south"}]
+if {$::scan_edge ni {south west}} {
+  utl::error FLW 116 "scan ports on the $::scan_edge edge are not supported"
+}
 proc centre {inst} {
   set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$::scan_edge eq "west"} {
+    return [list $y $x]
+  }
+  return [list $x $y]
 }
 
 # order: strips by x, each strip up its west half and down its east half

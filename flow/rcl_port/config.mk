@@ -35,8 +35,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/rcl_port/cts.tcl
 export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -max_skew 50 -max_slew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/rcl_port/post_cts.tcl
-export PORT_CTS_SDC = $(PROJECT_DIR)/constraints/rcl_port.func.sdc
-export PORT_SHIFT_SDC = $(PROJECT_DIR)/constraints/rcl_port.shift.sdc
+export MODE_FUNC_SDC = $(PROJECT_DIR)/constraints/rcl_port.func.sdc
+export MODE_SHIFT_SDC = $(PROJECT_DIR)/constraints/rcl_port.shift.sdc
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rcl_port/shift_mode.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/modes.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rcl_port/post_groute.tcl

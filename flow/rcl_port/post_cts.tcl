@@ -1,5 +1,5 @@
 # port budgets from the built tree, in both modes
-source $::env(FLOW_DIR)/rcl_port/shift_mode.tcl
+source $::env(FLOW_DIR)/common/modes.tcl
 estimate_parasitics -placement
 
 # setup at the slow corner

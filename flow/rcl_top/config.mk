@@ -32,6 +32,7 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export SCAN_PORT_EDGE = west
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/tools/rcl_top_buses.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/tools/rcl_top_buses.tcl
 export PLACE_DENSITY = 0.45
@@ -40,3 +41,16 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/rcl_top/pre_repair.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/rcl_top/repair_bus.tcl
+
+# clock tree
+export TOP_BUS_HOOK = $(PROJECT_DIR)/tools/rcl_top_buses.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/rcl_top/cts.tcl
+export CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -max_skew 50 -max_slew 60 -latency_as_skew
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/rcl_top/post_cts.tcl
+export MODE_FUNC_SDC = $(PROJECT_DIR)/constraints/rcl_top.func.sdc
+export MODE_SHIFT_SDC = $(PROJECT_DIR)/constraints/rcl_top.shift.sdc
+export MEMORY_CLOCK_OFFSET = 60
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rcl_top/pre_groute.tcl

@@ -1,0 +1,160 @@
+#!/usr/bin/env python3
+"""Hold-buffer and SLVT shares, outline and utilization of one level, from its DEF."""
+
+import argparse
+import re
+import sys
+
+from target_common import CannotRun, read_text
+
+HOLD_LIMIT = 10.0
+SLVT_LIMIT = 32.0
+
+# The hold repair names each buffer it inserts hold<N>, and later steps keep
+# the name when they resize it, so the name marks a hold buffer whatever its
+# master.
+HOLD_NAME = re.compile(r"hold\d+")
+SLVT_MASTER = re.compile(r".*_SL")
+
+
+def read_lef(paths):
+    """{macro: (class, width, height)} and {site: height} in um."""
+    macros = {}
+    sites = {}
+    for path in paths:
+        text = read_text(path)
+        for kind, name, body in re.findall(r"^\s*(MACRO|SITE)\s+(\S+)\s*\n(.*?)^\s*END\s+\2\b", text, re.M | re.S):
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
+            if not size:
+                raise CannotRun(f"{path}: {kind.lower()} {name} has no SIZE")
+            width, height = float(size.group(1)), float(size.group(2))
+            if kind == "SITE":
+                sites[name] = height
+                continue
+            found = re.search(r"^\s*CLASS\s+([^;]+);", body, re.M)
+            if not found:
+                raise CannotRun(f"{path}: macro {name} has no CLASS")
+            macros[name] = (" ".join(found.group(1).split()), width, height)
+    if not macros:
+        raise CannotRun("the LEF files hold no macros")
+    return macros, sites
+
+
+def read_def(path):
+    text = read_text(path)
+    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    if not units:
+        raise CannotRun(f"{path}: no UNITS DISTANCE MICRONS")
+    scale = float(units.group(1))
+    die = re.search(r"^\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", text, re.M)
+    if not die:
+        raise CannotRun(f"{path}: no rectangular DIEAREA")
+    die = [float(value) / scale for value in die.groups()]
+    rows = []
+    for match in re.finditer(r"^\s*ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
+        site, x, y, across, up, step_x, step_y = match.groups()
+        rows.append((site, float(x) / scale, float(y) / scale, int(across), int(up), float(step_x) / scale, float(step_y) / scale))
+    if not rows:
+        raise CannotRun(f"{path}: no ROW")
+    section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        raise CannotRun(f"{path}: no COMPONENTS section")
+    components = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(2), re.M)
+    if len(components) != int(section.group(1)):
+        raise CannotRun(f"{path}: COMPONENTS announces {section.group(1)}, {len(components)} read")
+    return die, rows, components
+
+
+def measure(def_path, lef_paths):
+    macros, sites = read_lef(lef_paths)
+    die, rows, components = read_def(def_path)
+
+    # core outline from the rows
+    left = bottom = float("inf")
+    right = top = float("-inf")
+    for site, x, y, across, up, step_x, step_y in rows:
+        if site not in sites:
+            raise CannotRun(f"{def_path}: row site {site} is in no LEF")
+        width = across * step_x if across > 1 else step_x
+        height = (up - 1) * step_y + sites[site] if up > 1 else sites[site]
+        left, bottom = min(left, x), min(bottom, y)
+        right, top = max(right, x + width), max(top, y + height)
+
+    # cells by kind
+    figures = {"logic": 0.0, "logic_count": 0, "taps": 0.0, "fill": 0.0, "blocks": 0.0, "block_count": 0,
+               "hold": 0.0, "hold_count": 0, "slvt_count": 0}
+    for name, master in components:
+        if master not in macros:
+            raise CannotRun(f"{def_path}: master {master} of {name} is in no LEF")
+        kind, width, height = macros[master]
+        area = width * height
+        if kind in ("CORE", "CORE TIEHIGH", "CORE TIELOW"):
+            figures["logic"] += area
+            figures["logic_count"] += 1
+            if HOLD_NAME.fullmatch(name):
+                figures["hold"] += area
+                figures["hold_count"] += 1
+            if SLVT_MASTER.fullmatch(master):
+                figures["slvt_count"] += 1
+        elif kind == "CORE WELLTAP":
+            figures["taps"] += area
+        elif kind == "CORE SPACER":
+            figures["fill"] += area
+        elif kind.startswith("BLOCK"):
+            figures["blocks"] += area
+            figures["block_count"] += 1
+        else:
+            raise CannotRun(f"{def_path}: {name} is of class {kind}, which is not counted")
+    if not figures["logic_count"]:
+        raise CannotRun(f"{def_path}: no standard cells")
+    figures["die"] = (die[2] - die[0], die[3] - die[1])
+    figures["core"] = (right - left, top - bottom)
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--figure", required=True, choices=("hold_buffers", "slvt", "outline"))
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    arguments = parser.parse_args()
+    level = arguments.level
+    try:
+        figures = measure(arguments.def_path, arguments.lef)
+    except CannotRun as error:
+        label = {"hold_buffers": "hold_buffer_share", "slvt": "slvt_share", "outline": "outline"}[arguments.figure]
+        print(f"{label} {level}: cannot run: {error}")
+        return 2
+
+    if arguments.figure == "hold_buffers":
+        share = 100.0 * figures["hold"] / figures["logic"]
+        missed = share > HOLD_LIMIT
+        print(f"hold_buffer_share {level}: {figures['hold_count']} cells named holdN, {figures['hold']:.1f} of "
+              f"{figures['logic']:.1f} um2 of standard cells, {share:.2f}% (limit {HOLD_LIMIT:.0f}%): "
+              f"{'FAIL' if missed else 'pass'}")
+        return 1 if missed else 0
+
+    if arguments.figure == "slvt":
+        share = 100.0 * figures["slvt_count"] / figures["logic_count"]
+        missed = share > SLVT_LIMIT
+        print(f"slvt_share {level}: {figures['slvt_count']} of {figures['logic_count']} standard cells end in _SL, "
+              f"{share:.2f}% (limit {SLVT_LIMIT:.0f}%): {'FAIL' if missed else 'pass'}")
+        return 1 if missed else 0
+
+    die_width, die_height = figures["die"]
+    core_width, core_height = figures["core"]
+    core_area = core_width * core_height
+    used = figures["logic"] + figures["taps"] + figures["blocks"]
+    print(f"outline {level} die: {die_width:.3f} by {die_height:.3f} um, {die_width * die_height:.1f} um2")
+    print(f"outline {level} core: {core_width:.3f} by {core_height:.3f} um, {core_area:.1f} um2")
+    print(f"outline {level} cells: {figures['logic_count']} standard cells in {figures['logic']:.1f} um2, "
+          f"taps {figures['taps']:.1f} um2, {figures['block_count']} macros and partitions in "
+          f"{figures['blocks']:.1f} um2, fill {figures['fill']:.1f} um2")
+    print(f"outline {level} utilization: {100.0 * used / core_area:.1f}% of the core "
+          f"(standard cells, taps, macros and partitions; fill left out)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
