@@ -89,3 +89,13 @@ The record of each run is in the file of the same name.
      - 0
      - 12,402 (69.6%)
      - 62,963
+   * - ``r07_port_scan_enable``
+     - rcl_port
+     - GDS and whole sign-off (every check passes; FAIL on a stale pending row)
+     - \+80.7
+     - 0
+     - \+2.8
+     - 5 gcell edges at global route
+     - 0
+     - 12,655 (71.0%)
+     - 66,169
