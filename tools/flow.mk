@@ -125,7 +125,7 @@ top_place: top_floorplan
 	$(call FLOW_DEF,$(TOP_RESULTS)/3_place.odb,$(TOP_RESULTS)/3_place.def)
 	$(call FLOW_DEF,$(TOP_RESULTS)/3_6_place_repair_timing.odb,$(TOP_RESULTS)/3_6_place_repair_timing.def,$(TOP_RESULTS)/3_6_place_repair_timing.v)
 	$(call FLOW_PICTURE,$(TOP_RESULTS)/3_6_place_repair_timing.def,$(TOP_WORK)/rcl_top_place.png,$(ASAP7_LEFS) $(MACRO_LEFS) $(PORT_ROUTED_VIEWS)/rcl_port.lef)
-	$(call FLOW_PICTURE,$(TOP_RESULTS)/3_6_place_repair_timing.def,$(TOP_WORK)/rcl_top_place_band.png,$(ASAP7_LEFS) $(MACRO_LEFS) $(PORT_ROUTED_VIEWS)/rcl_port.lef,240 190 480 333.99)
+	$(call FLOW_PICTURE,$(TOP_RESULTS)/3_6_place_repair_timing.def,$(TOP_WORK)/rcl_top_place_band.png,$(ASAP7_LEFS) $(MACRO_LEFS) $(PORT_ROUTED_VIEWS)/rcl_port.lef,240 190 480 360.99)
 	$(call FLOW_TIMING,$(TOP_RESULTS)/3_6_place_repair_timing.odb,$(TOP_RESULTS)/3_place.sdc,$(SS_LIBS) $(MACRO_SS_LIBS) $(PORT_ROUTED_VIEWS)/rcl_port_ss.lib,$(TOP_WORK)/placed_timing.rpt)
 	grep -A1 "^worst slack" $(TOP_WORK)/placed_timing.rpt
 

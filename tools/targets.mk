@@ -115,13 +115,13 @@ hold_buffer_share: hold_buffer_share_port hold_buffer_share_top
 hold_buffer_share_port:
 	$(call CELL_MIX,rcl_port,hold_buffers,$(TARGET_PORT_DEF))
 hold_buffer_share_top:
-	$(call CELL_MIX,rcl_top,hold_buffers,$(TARGET_TOP_DEF))
+	$(call CELL_MIX,rcl_top,hold_buffers,$(TARGET_TOP_DEF) --partition $(TARGET_PORT_DEF) 8)
 
 slvt_share: slvt_share_port slvt_share_top
 slvt_share_port:
 	$(call CELL_MIX,rcl_port,slvt,$(TARGET_PORT_DEF))
 slvt_share_top:
-	$(call CELL_MIX,rcl_top,slvt,$(TARGET_TOP_DEF))
+	$(call CELL_MIX,rcl_top,slvt,$(TARGET_TOP_DEF) --partition $(TARGET_PORT_DEF) 8)
 
 outline_report: outline_report_port outline_report_top
 outline_report_port:
