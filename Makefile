@@ -52,9 +52,11 @@ ci-equivalence: port_place
 	$(MAKE) equivalence-rcl_port EQ_SCAN=1 EQ_NETLIST_rcl_port=$(PORT_RESULTS)/3_6_place_repair_timing.v
 
 # constraints and taps before routing, on the placed partition and on the top
-ci-early: port_place synth-rcl_top
+# the top reads the placed partition's views there
+ci-early: port_place port_abstract synth-rcl_top
 	$(SIGNOFF) run signoff/rcl_port.toml --early $(PORT_RESULTS)/3_6_place_repair_timing.def --out $(BUILD_DIR)/signoff/early_rcl_port
-	$(SIGNOFF) run signoff/rcl_top.toml --early $(BUILD_DIR)/rcl_top/synth/rcl_top.v --out $(BUILD_DIR)/signoff/early_rcl_top
+	$(SIGNOFF) run signoff/rcl_top.toml --early $(BUILD_DIR)/rcl_top/synth/rcl_top.v -D port_views=$(PORT_VIEWS) \
+	  --out $(BUILD_DIR)/signoff/early_rcl_top
 
 ci-floorplan: check_floorplan_port check_floorplan_bad
 

@@ -55,3 +55,12 @@ set response_fields [get_cells {u_apb_regs.response_*}]
 set response_inputs [get_pins {u_apb_regs.apb_prdata*/D u_apb_regs.apb_pslverr*/D}]
 set_max_delay 10000 -ignore_clock_latency -from $response_fields -to $response_inputs
 set_false_path -hold -from $response_fields -to $response_inputs
+
+# The request fields change only in an APB access and reach core_clk only
+# through the request toggle's synchronizer. In shift every scan flop takes
+# its scan input, so they launch nothing that is captured, and they keep the
+# functional bound without a hold check.
+set request_fields [get_cells {u_apb_regs.request_*}]
+set data_inputs [get_pins -of_objects [all_registers -edge_triggered] -filter "name == D"]
+set_max_delay 1000 -ignore_clock_latency -from $request_fields -to $data_inputs
+set_false_path -hold -from $request_fields -to $data_inputs

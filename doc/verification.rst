@@ -227,6 +227,49 @@ None of them changes a behaviour that the Shrew-RCL interface or the Shrew-RCL s
    * - ``rcl_regfile_128x64``, read enable stuck at 1
      - Equivalent at the pins. The context table's read data is used only in the cycle after an enabled read, so reads while idle change only the macro's power.
 
+Netlist simulations
+-------------------
+
+Two simulations of the layout netlists stand beside the bench (``make scan_shift_sim four_state_reset_sim``).
+Both run without cell timing, on the kit's typical functional models.
+
+The scan shift simulation traces every chain from its ``scan_out`` port back to its ``scan_in`` port in the netlist, through the partition where a chain passes one.
+With ``scan_en`` at 1 and the scan clock on every clock port, it measures each chain's length from the first known bit that leaves it, then shifts 200 random bits through and requires them to come out intact with one polarity.
+The chain lengths must add up to the number of scan flops, no flop may sit on two chains, and every clock gate's SE pin must be driven by ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Lengths
+     - Scan flops
+   * - ``rcl_port``
+     - 8
+     - 2,957 (six chains) and 2,471 (two)
+     - 22,684
+   * - ``rcl_top``
+     - 68, every one on its own port pair
+     - the partitions' chains, 2,232 (three) and 53 for the top's own
+     - 188,221
+
+The four-state reset simulation starts the netlist from unknown values with the clocks running, applies every reset for exactly its minimum length (core 64 ns, receive 20.5 ns, APB 80 ns), holds the inputs idle with ``scan_en`` at 0, and samples the outputs at every falling edge of ``core_clk`` for 200 ns from 40 ns after the last release.
+Every control output must be 0 or 1 in every sample: ``win_free``, ``stg_push``, ``rx_drop``, ``rx_in_reset`` and the start, end, error and looped bits of ``out_meta`` at the partition, and ``ret_ready``, ``prs_valid``, ``prs_block_reset``, ``tm_out_valid``, ``apb_pready``, ``apb_pslverr`` and the same bits of ``prs_meta`` at the top.
+The run fails if no control output was unknown before the reset, so a netlist that starts from known values cannot pass it.
+The data outputs are reported and were known too, except ``scan_out``, which is not driven by a chain in the functional mode.
+
+Each check has a bad case that must fail for its reason (``scan_shift_sim_bad``, ``four_state_reset_sim_bad``): a copy of the partition netlist with one chain link cut, and one with the data input of ``u_merge.stg_push`` left open.
+
+Shift-mode timing exceptions
+----------------------------
+
+The shift constraints of both levels cut the hold check of a few paths inside the one scan clock: the receive FIFO's synchronizer inputs and its word registers into the output register in the partition, and the APB synchronizer inputs, the response and the request fields in the top.
+Each keeps its functional bound as a maximum delay.
+These paths end at the D pins of muxed scan flops.
+In the shift mode ``scan_en`` is 1, every register is an ``SDFH`` flop whose SE pin is on the ``scan_en`` tree, and such a flop loads SI and ignores D, so nothing that these paths carry is captured while the chains shift.
+The scan shift simulation confirms both premises on the layout netlists: it finds no register that is not a scan flop on a chain, and every chain shifts intact with ``scan_en`` at 1.
+The exceptions therefore remove no check that the shift mode needs.
+
 Not covered
 -----------
 
@@ -235,5 +278,5 @@ Not covered
 * A clearing write and an event in exactly the same ``core_clk`` cycle. The APB crossing hides the cycle, so only the bounds are checked.
 * The line-first rule outside the directed case, and the round-robin order outside the credit phase of ``workload``, because the pins do not show which frames and chunks are waiting.
 * The exact cycle in which region and context room is freed, which the interface leaves open.
-* Scan shift, which is ``scan_en`` = 0 throughout.
-* A random start state. The netlist runs, which provide it, have not been made yet.
+* Scan shift in the bench, which keeps ``scan_en`` at 0 throughout. The chains are shifted in the scan shift simulation above, and capture is not simulated.
+* A random start state of the top's netlist. The partition's synthesized netlist passes every run from three random states and from all ones in sign-off's netlist simulation.

@@ -2,9 +2,11 @@ include = "signoff/rcl_top.limits.toml"
 design = "design.json"
 patience = 4
 
-# the layout that is judged; CI points it at the placed database
+# the layout that is judged and the partition's views; CI points them at the
+# placed database and the placed partition's views
 [vars]
 def = "build/flow/rcl_top/results/asap7/rcl_top/base/6_final.def"
+port_views = "build/flow/rcl_port/views_routed"
 
 [files]
 synth = "build/rcl_top/synth/rcl_top.v"
@@ -29,9 +31,9 @@ model = ["models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "rcl_port"
-lef = "build/flow/rcl_port/views/rcl_port.lef"
+lef = "$port_views/rcl_port.lef"
 gds = "build/flow/rcl_port/results/asap7/rcl_port/base/6_final.gds"
-lib = { slow = "build/flow/rcl_port/views/rcl_port_ss.lib", fast = "build/flow/rcl_port/views/rcl_port_ff.lib", typical = "build/flow/rcl_port/views/rcl_port_tt.lib" }
+lib = { slow = "$port_views/rcl_port_ss.lib", fast = "$port_views/rcl_port_ff.lib", typical = "$port_views/rcl_port_tt.lib" }
 report = "build/signoff/rcl_port/report.json"
 
 [[inserted]]

@@ -9,7 +9,7 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/rcl_top.func.sdc
 # libraries and blocks
 export CORNER = WC
 export ASAP7_USE_VT ?= RVT LVT
-PORT_VIEWS ?= $(PROJECT_DIR)/build/flow/rcl_port/views
+PORT_VIEWS ?= $(PROJECT_DIR)/build/flow/rcl_port/views_routed
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
   $(PORT_VIEWS)/rcl_port.lef
@@ -18,9 +18,10 @@ export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram7_256x256.lib \
   $(PORT_VIEWS)/rcl_port_ss.lib
 
 # floorplan
-export DIE_AREA ?= 0 0 809.136 333.99
-export CORE_AREA ?= 0.432 1.08 808.704 332.91
+export DIE_AREA ?= 0 0 809.136 360.99
+export CORE_AREA ?= 0.432 1.08 808.704 359.91
 export FOOTPRINT_TCL = $(FLOW_DIR)/rcl_top/floorplan.tcl
+export PIN_ESCAPE_STRIP = 8.0
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/rcl_top/post_floorplan.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/common/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/rcl_top/pdn.tcl
@@ -35,8 +36,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 export SCAN_PORT_EDGE = west
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/tools/rcl_top_buses.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/tools/rcl_top_buses.tcl
-export PLACE_DENSITY = 0.45
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export PLACE_DENSITY = 0.30
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 3
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/rcl_top/pre_repair.tcl
@@ -45,7 +46,14 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/rcl_top/repair_bus.tcl
 # clock tree
 export TOP_BUS_HOOK = $(PROJECT_DIR)/tools/rcl_top_buses.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/rcl_top/cts.tcl
-export CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -max_skew 50 -max_slew 60 -latency_as_skew
+export CTS_ARGS = -keep_tree
+export CLOCK_TREE_ARGS = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -max_skew 30 -max_slew 60 -latency_as_skew
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export CLOCK_TAP_CELL = BUFx12f_ASAP7_75t_L
+export CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_L
+export CLOCK_BALANCE_PS = 8
+export PARTITION_VIEW_SS = $(PORT_VIEWS)/rcl_port_ss.lib
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/rcl_top/post_cts.tcl
 export MODE_FUNC_SDC = $(PROJECT_DIR)/constraints/rcl_top.func.sdc
@@ -54,3 +62,5 @@ export MEMORY_CLOCK_OFFSET = 60
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rcl_top/pre_groute.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rcl_top/post_groute.tcl

@@ -33,6 +33,22 @@ for {set p 0} {$p < 8} {incr p} {
   fix_instance $inst [expr {$partition_x0 + $p * ($partition_width + $partition_channel)}] $partition_y0 R0
 }
 
+# pin escape strip
+# Each partition brings about 1,160 pins to its north edge, and the vias that
+# take them up to the top's layers fill the first rows above it, so the rows
+# of a strip above the partition row are removed and no cell lands there.
+set strip_y0 [[[lindex $partitions 0] getBBox] yMax]
+set strip_y1 [expr {$strip_y0 + round($::env(PIN_ESCAPE_STRIP) * $units)}]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $strip_y1 && [$box yMax] > $strip_y0} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+utl::info FLW 134 "$removed rows removed above the partition row"
+
 # banks: the low macro mirrored to the west of the logic channel, the high
 # one east of it, both with their pin edge on the channel
 set macro_width [expr {[[[lindex [instances_of fakeram7_256x256] 0] getMaster] getWidth] / double($units)}]

@@ -3,7 +3,7 @@ set partition_x0 5.04
 set partition_y0 4.32
 set partition_channel 5.04
 
-set macro_y 248.88
+set macro_y 275.904
 set bank_x {90.72 175.22 459.72 544.22}
 set bank_channel 18.0
 set middle_x0 259.72
@@ -12,7 +12,7 @@ set east_x0 628.72
 
 # the traffic manager stages sit low at both ends, so that the bus between
 # them runs along the belt and over the partition row, away from the banks
-set traffic_y0 197.0
+set traffic_y0 204.0
 set traffic_y1 275.0
 
 # supply straps, also the pin keep-outs

@@ -3,6 +3,14 @@ set_wire_rc -clock -layer M5
 source $::env(FLOW_DIR)/common/modes.tcl
 estimate_parasitics -placement
 
+# partition against register columns
+# Each column of the top's registers is brought to the arrival at its
+# partition's registers with buffers ahead of its tree, or the partition's
+# pin with buffers ahead of the pin.
+source $::env(FLOW_DIR)/rcl_top/clock_balance.tcl
+set ::clock_estimate -placement
+balance_columns cts
+
 # mean arrival at the top's registers
 set arrivals {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == CLK"] {
@@ -25,8 +33,11 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filte
 
 # setup at the slow corner, hold at the fast one
 repair_timing_helper -setup
+# The delay cells, which the platform bars, pad hold here and are barred
+# again afterwards, so that no later repair takes them for repeaters.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R *HB*xp67_ASAP7_75t_L}]
 repair_timing_helper -hold -max_buffer_percent 20
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R *HB*xp67_ASAP7_75t_L}]
 
 # scan enable tree
 # The case on scan_en hides the slews of its tree from every repair, so its

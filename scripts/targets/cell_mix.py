@@ -118,28 +118,47 @@ def main():
     parser.add_argument("--figure", required=True, choices=("hold_buffers", "slvt", "outline"))
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--partition", nargs=2, metavar=("DEF", "COUNT"),
+                        help="a hardened partition placed COUNT times; the shares are then judged over the block")
     arguments = parser.parse_args()
     level = arguments.level
     try:
         figures = measure(arguments.def_path, arguments.lef)
-    except CannotRun as error:
+        partition = measure(arguments.partition[0], arguments.lef) if arguments.partition else None
+        copies = int(arguments.partition[1]) if arguments.partition else 0
+    except (CannotRun, ValueError) as error:
         label = {"hold_buffers": "hold_buffer_share", "slvt": "slvt_share", "outline": "outline"}[arguments.figure]
         print(f"{label} {level}: cannot run: {error}")
         return 2
 
+    # A level with partitions is judged over the whole block, its own cells
+    # and every copy of the partition together, and each part is reported.
+    parts = [(level, figures, 1)]
+    if partition:
+        parts.append((f"{level} partitions", partition, copies))
+        block = {key: figures[key] + copies * partition[key] for key in ("hold", "hold_count", "logic",
+                                                                          "logic_count", "slvt_count")}
+        parts.append((f"{level} block", block, 1))
+
     if arguments.figure == "hold_buffers":
-        share = 100.0 * figures["hold"] / figures["logic"]
-        missed = share > HOLD_LIMIT
-        print(f"hold_buffer_share {level}: {figures['hold_count']} cells named holdN, {figures['hold']:.1f} of "
-              f"{figures['logic']:.1f} um2 of standard cells, {share:.2f}% (limit {HOLD_LIMIT:.0f}%): "
-              f"{'FAIL' if missed else 'pass'}")
+        for index, (label, part, count) in enumerate(parts):
+            share = 100.0 * part["hold"] / part["logic"]
+            judged = index == len(parts) - 1
+            missed = share > HOLD_LIMIT
+            verdict = ("FAIL" if missed else "pass") if judged else "reported"
+            print(f"hold_buffer_share {label}: {count * part['hold_count']} cells named holdN, "
+                  f"{count * part['hold']:.1f} of {count * part['logic']:.1f} um2 of standard cells, {share:.2f}% "
+                  f"(limit {HOLD_LIMIT:.0f}%): {verdict}")
         return 1 if missed else 0
 
     if arguments.figure == "slvt":
-        share = 100.0 * figures["slvt_count"] / figures["logic_count"]
-        missed = share > SLVT_LIMIT
-        print(f"slvt_share {level}: {figures['slvt_count']} of {figures['logic_count']} standard cells end in _SL, "
-              f"{share:.2f}% (limit {SLVT_LIMIT:.0f}%): {'FAIL' if missed else 'pass'}")
+        for index, (label, part, count) in enumerate(parts):
+            share = 100.0 * part["slvt_count"] / part["logic_count"]
+            judged = index == len(parts) - 1
+            missed = share > SLVT_LIMIT
+            verdict = ("FAIL" if missed else "pass") if judged else "reported"
+            print(f"slvt_share {label}: {count * part['slvt_count']} of {count * part['logic_count']} standard "
+                  f"cells end in _SL, {share:.2f}% (limit {SLVT_LIMIT:.0f}%): {verdict}")
         return 1 if missed else 0
 
     die_width, die_height = figures["die"]
