@@ -85,8 +85,9 @@ port_place: port_floorplan
 	$(call FLOW_TIMING,$(PORT_RESULTS)/3_6_place_repair_timing.odb,$(PORT_RESULTS)/3_place.sdc,$(SS_LIBS),$(PORT_WORK)/placed_timing.rpt)
 	grep -A1 "^worst slack" $(PORT_WORK)/placed_timing.rpt
 
-# views of the placed partition for the top, written at SS from constraints
-# without the driving cells, which the timing model would count into its arcs
+# views of the placed partition, which CI's early check of the top reads,
+# written from constraints without the driving cells, which the timing model
+# would count into its arcs
 port_abstract: port_place
 	mkdir -p $(PORT_VIEWS)
 	grep -v set_driving_cell $(PORT_RESULTS)/3_place.sdc > $(PORT_VIEWS)/rcl_port.views.sdc
@@ -254,6 +255,25 @@ top_route: top_groute
 top_final: top_route
 	$(TOP_LATE_ORFS) finish
 	$(call FLOW_DEF,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.def)
+	FLOW_IMAGE_WIDTH=800 $(call FLOW_PICTURE,$(TOP_RESULTS)/6_final.def,$(TOP_WORK)/rcl_top_route.png,$(ASAP7_LEFS) $(MACRO_LEFS) $(PORT_ROUTED_VIEWS)/rcl_port.lef)
 	$(call TOP_STAGE_REPORT,6_final,6_final,$(TOP_CORNER_LIBS_SS),extract,final_ss.rpt)
 	$(call TOP_STAGE_REPORT,6_final,6_final,$(TOP_CORNER_LIBS_FF),extract,final_ff.rpt)
 	grep -A1 "^worst slack\|^tns\|^hold buffers\|^slvt" $(TOP_WORK)/final_ss.rpt $(TOP_WORK)/final_ff.rpt
+
+# legality and supply of the routed top, which stand in for sign-off's
+# placement check while that check stops on this layout
+.PHONY: top_checks
+top_checks:
+	FLOW_ODB=$(TOP_RESULTS)/6_final.odb $(LAYPNR) -exit -threads $(FLOW_THREADS) $(CURDIR)/flow/rcl_top/check_final.tcl \
+	  > $(TOP_WORK)/check_final.log 2>&1 || (tail -20 $(TOP_WORK)/check_final.log; exit 1)
+	grep -F "final check: pass" $(TOP_WORK)/check_final.log
+
+# the same check must fail on a copy with two cells on one spot
+.PHONY: top_checks_bad
+top_checks_bad:
+	FLOW_ODB=$(TOP_RESULTS)/6_final.odb FLOW_BAD_ODB=$(TOP_WORK)/final_check_bad.odb \
+	  $(LAYPNR) -exit -threads $(FLOW_THREADS) $(CURDIR)/tests/cases/final_check_bad/overlap.tcl > $(TOP_WORK)/final_check_bad.log 2>&1
+	FLOW_ODB=$(TOP_WORK)/final_check_bad.odb $(LAYPNR) -exit -threads $(FLOW_THREADS) $(CURDIR)/flow/rcl_top/check_final.tcl \
+	  > $(TOP_WORK)/check_final_bad.log 2>&1; test $$? -ne 0
+	! grep -F "final check: pass" $(TOP_WORK)/check_final_bad.log
+	grep -iF "overlap" $(TOP_WORK)/check_final_bad.log

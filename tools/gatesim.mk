@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 # netlists: the routed partition, and the top, which instantiates it
 GATESIM_PORT_NETLIST ?= $(BUILD_DIR)/flow/rcl_port/results/asap7/rcl_port/base/6_final.v
-GATESIM_TOP_NETLIST ?= $(BUILD_DIR)/flow/rcl_top/results/asap7/rcl_top/base/3_6_place_repair_timing.v
+GATESIM_TOP_NETLIST ?= $(BUILD_DIR)/flow/rcl_top/results/asap7/rcl_top/base/6_final.v
 GATESIM_SEED ?= 1
 GATESIM_DIR := $(CURDIR)/$(BUILD_DIR)/gatesim
 
