@@ -130,10 +130,15 @@ Outline
 The width is set by the partition row: eight partitions of 95.472, seven channels of 5.04 and 5.04 at each end, which is 809.136.
 The height is set by the band.
 The SRAMs keep their pins on M4 along one 84 edge only in R0 or MY, so each bank is 84 tall.
-Above the 4.32 south margin and the partitions (191.70) there is a belt of 52.86 of logic rows, and the banks fill the 84 above it up to the top of the core.
-The belt holds the bank logic, the read capture and the repeaters of the buses that run along the partition row, and its height follows from the east-west tracks (see below).
-The die is 809.136 by 333.990, or 2.42 to 1.
+Above the 4.32 south margin and the partitions (191.70) there is a belt of 79.88, and the banks fill the 84 above it up to the top of the core.
+The belt holds the bank logic, the read capture and the repeaters of the buses that run along the partition row.
+Its lowest 8 have no rows, so that the pins of the partitions' north edges can be reached and fanned out without cells in the way.
+The die is 809.136 by 360.990, or 2.24 to 1, and 292,090 um².
 The core is inset by 0.432 and 1.080 as in the partition.
+
+The belt was first 52.86, sized from the east-west tracks at each cut (see below), and that top routed globally with an overflow of 2,931 tracks.
+Detailed routing then left 255,000 to 300,000 violations, mostly shorts on M6 and M4 in the first 25 above the partitions, where each partition's 1,160 north pins meet the cells of the gather, the broadcast and the bus repeaters.
+The belt grew by 27.02 and the strip without rows was added, and global routing keeps half of every layer back (see Global routing), after which detailed routing closes.
 
 .. list-table::
    :header-rows: 1
@@ -141,9 +146,9 @@ The core is inset by 0.432 and 1.080 as in the partition.
    * - Item
      - Value
    * - Die
-     - 809.136 by 333.990
+     - 809.136 by 360.990
    * - Core
-     - (0.432, 1.080) to (808.704, 332.910)
+     - (0.432, 1.080) to (808.704, 359.910)
    * - Routing layers
      - M2 to M7 for signals
    * - Supply pins
@@ -189,7 +194,7 @@ The partition width (663 steps of 0.144) and the channel (35 steps) keep every o
 Band
 ~~~~
 
-The macros are placed flush with the top of the core at y = 248.88, a multiple of the M4 pitch, so that their M4 pins lie on the top's M4 tracks.
+The macros are placed flush with the top of the core at y = 275.904, a multiple of the M4 pitch, so that their M4 pins lie on the top's M4 tracks.
 Each bank is a mirrored (MY) low macro west of an R0 high macro, with the pin edges of both facing an 18.0 logic channel.
 The two banks of a pair abut on their edges without pins.
 The context table abuts bank 2 with its pin edge facing west into the middle logic.
@@ -202,7 +207,7 @@ The context table abuts bank 2 with its pin edge facing west into the middle log
      - Contents
    * - West end
      - 0.432 to 89.72
-     - APB registers, and the first traffic manager stage in a fence 20 wide along the west edge from y = 197 to 275
+     - APB registers, and the first traffic manager stage in a fence 20 wide along the west edge from y = 204 to 275
    * - Bank 0
      - 90.72 (MY), 141.97 (R0)
      - ``u_loop_buffer.g_bank[0]``
@@ -211,7 +216,7 @@ The context table abuts bank 2 with its pin edge facing west into the middle log
      - ``u_loop_buffer.g_bank[1]``
    * - Middle
      - 259.72 to 459.72
-     - return ingress, read capture, reentry, and the context table at 451.36 (R0, y = 299.28)
+     - return ingress, read capture, reentry, and the context table at 451.36 (R0, y = 326.304)
    * - Bank 2
      - 459.72 (MY), 510.97 (R0)
      - ``u_loop_buffer.g_bank[2]``
@@ -220,7 +225,7 @@ The context table abuts bank 2 with its pin edge facing west into the middle log
      - ``u_loop_buffer.g_bank[3]``
    * - East end
      - 629.72 to 808.70
-     - arbiter, parser register, and the second traffic manager stage in a fence 20 wide along the east edge from y = 197 to 275
+     - arbiter, parser register, and the second traffic manager stage in a fence 20 wide along the east edge from y = 204 to 275
 
 The two traffic manager stages are fenced because the placer otherwise moves each stage toward the other, and the 500 ps budget at the pins is then spent on wire.
 The fences and the bus pins sit low in the band, so that the bus between the stages runs along the belt and over the partition row rather than over the banks.
@@ -292,15 +297,15 @@ The return stream sits over the west part of the middle, so that it is in the we
      - M5
      - 579
      - ``prs_credit``, ``prs_block_reset``, ``prs_valid``, ``prs_meta``, ``prs_data``
-   * - West, 197.0 to 275.0
+   * - West, 204.0 to 275.0
      - M6
      - 513
      - ``tm_in_valid``, ``tm_in_data``
-   * - West, 277.0 to 331.99
+   * - West, 277.0 to 358.99
      - M4
      - 92
      - ``apb_clk``, ``apb_rst_n``, the other ``apb_*`` ports, ``scan_en``, ``scan_in[67:64]``, ``scan_out[67:64]``
-   * - East, 197.0 to 275.0
+   * - East, 204.0 to 275.0
      - M6
      - 513
      - ``tm_out_valid``, ``tm_out_data``
@@ -379,8 +384,9 @@ The belt is 52.86 tall because the bank traffic that the macros cannot hold runs
 Global routing
 ~~~~~~~~~~~~~~
 
-The placed top is routed globally on M2 to M7 (clocks on M4 to M7, ideal), with 0.25 of every layer kept back, as ``make top_place top_groute`` does.
-The overflow below is counted against that derated capacity.
+The top is routed globally on M2 to M7, with clocks on M4 to M7, and half of every layer is kept back.
+With a quarter kept back, as in the partition, global routing reported an overflow of about 3,000 tracks, but detailed routing could not part the wires in the lower belt and stopped with more than 200,000 violations.
+With half kept back, the global router spreads the buses over the belt and the partition row, and detailed routing closes with no violation.
 
 .. list-table::
    :header-rows: 1
@@ -388,43 +394,34 @@ The overflow below is counted against that derated capacity.
    * - Layer
      - Direction
      - Usage
-     - Overflow (tracks)
+     - Overflow against the halved capacity (tracks)
    * - M2
      - horizontal
-     - 18.9%
-     - 273
+     - 30.4%
+     - 2,549
    * - M3
      - vertical
-     - 8.2%
-     - 1
+     - 10.8%
+     - 280
    * - M4
      - horizontal
-     - 44.7%
-     - 809
+     - 55.6%
+     - 55,717
    * - M5
      - vertical
-     - 19.6%
-     - 4
+     - 25.2%
+     - 1,862
    * - M6
      - horizontal
-     - 31.3%
-     - 5,724
+     - 39.1%
+     - 115,692
    * - M7
      - vertical
-     - 14.9%
-     - 768
-   * - Total
-     -
-     - 22.2%
-     - 7,579
+     - 17.4%
+     - 3,906
 
-Every gcell edge that exceeds the derated capacity still has free tracks, and 0.2% of the die asks for more than detailed routing fills with ease, at most 109% near (511, 320), over the high macro of bank 2.
-The router's own routability check finds that the design will route.
-Most of the remaining overflow is M6 over the abutting macros named above, and M7 where the buses drop to the partition pins at the north edge of partitions 1 to 6.
-With 0.15 kept back on M6 and M7 instead, which carry no cell pins, the overflow falls to 57 tracks, but 3% of the die then asks for more than detailed routing fills with ease, so the general 0.25 is kept.
-
-Without the taller belt, the gather chain and the bus layers, the same route overflows by 133,855 tracks (79,975 on M6), with 10.5% of the die above 100% and 143% at the mouth of the logic channel of bank 2.
-The same trial on the placed partition overflows on one gcell edge, at 111% near its north pins.
+Every gcell edge that exceeds the halved capacity still has free tracks.
+These figures are from the top of run ``r08_top_route``.
 
 Power grid
 ~~~~~~~~~~
@@ -467,11 +464,32 @@ The M5 straps stop at each partition, which owns M5 below its outline.
 The vias between M6 and M7 use a cut pitch of 0.08, because the default arrays set the cuts 34 nm apart against the 45 nm spacing rule.
 The top's share of the drop limit is 2%.
 
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters at the middle of the north edge.
+A root buffer beside the port and one halfway down take it to the middle of the belt (y = 236.0), where an H-tree runs along the partition row: from the centre 201 each way in two segments, then 100.5 to the middle of each pair of partitions, then 50.3 to a tap over each partition's clock pin.
+Every partition pin is thus reached through the same seven buffers (``BUFx16f``, LVT) and the same length of wire.
+The trunk is held to M6 and M7 at twice the spacing.
+A rule of twice the width as well made the global router take the trunk down to M2 beside the partition pins, where it ran at 46 ohm/um, so the rule sets the spacing alone.
+
+Each tap drives its partition's clock pin and, through one more buffer, the tree of the top's registers and memories that stand over that partition's column.
+The tree builder makes those column trees, and the trees of ``apb_clk`` and of each ``rx_clk_<p>``, which has the partition's pin as its only sink.
+A partition's registers are clocked the clock tree path of its timing view after its pin (206 ps at the slow corner).
+After the tree, and again on the global routes, each column of the top's registers is brought to that arrival with buffers ahead of its tree, or the partition's pin with buffers ahead of the pin, until the two means differ by at most 8 ps.
+On the global routes the eight taps are first evened out against the latest one in the same way.
+
+The memories' clock pins are scheduled 60 ps before the mean of the top's registers.
+The tree builder takes a latency set on each memory pin as the offset to build and removes it afterwards.
+The offset gives the macros' inputs the 50 ps of hold that they need, and leaves the read, bank select and capture 60 ps more of the cycle.
+The skew schedule (``constraints/rcl_top.skew.toml``) lists these offsets with their paths and reasons.
+
 Scan
 ~~~~
 
 The top's own flip-flops form four chains on ``scan_in[67:64]`` and ``scan_out[67:64]``.
 The partitions' chains pass straight through to their own ports.
+The top's scan ports are on the west edge, so its chains are cut into horizontal strips instead of vertical ones, and each chain runs east along the south half of its strip and back west along the north half.
 
 .. list-table::
    :header-rows: 1

@@ -510,14 +510,14 @@ The broadcast, staging, grant and status pins, ``core_clk`` and ``core_rst_n`` a
 Top
 ~~~
 
-The top is 809.136 x 333.99 um (2.42:1) and routes on M1 to M7.
+The top is 809.136 x 360.99 um (2.24:1) and routes on M1 to M7.
 The eight partitions stand in port order along the south edge, with channels of 5.04 um between them.
 Their origins lie on a 0.144 um grid in x, where the M3 and M5 tracks of both levels meet, and on a 4.32 um grid in y, where the rows and the M4 and M6 tracks meet.
-A belt of logic rows 52.86 um tall between the partition row and the macros holds the broadcast and gather logic.
+A belt 79.88 um tall between the partition row and the macros holds the broadcast and gather logic. Its lowest 8 um have no rows, to leave room for the wires that leave the partitions' north pins.
 
 The band along the north edge holds, from west to east, the APB registers and the first traffic manager stage, banks 0 and 1, the return ingress, read capture, context table and reentry unit, banks 2 and 3, and the arbiter, parser output register and second traffic manager stage.
 Each bank is an MY macro and an R0 macro whose pin edges face one common logic channel of 18 um.
-The macros keep R0 or MY because their pins are on M4 along one 84 um edge, and that sets the band's height of about 110 um and the belt below it, so the top comes out at 2.42:1 rather than 3:1.
+The macros keep R0 or MY because their pins are on M4 along one 84 um edge, and that sets the band's height. With the belt that detailed routing needs below it, the top comes out at 2.24:1 rather than 3:1.
 
 Top pins are placed as follows: ``mac*``, ``rx_clk_*``, ``rx_rst_n_*`` and each partition's scan ports on the south edge under their partition, ``ret_*`` on the north edge over the west half of the middle, ``prs_*`` on the north edge at the east end, ``core_clk`` and ``core_rst_n`` at the middle of the north edge, ``apb_*``, ``scan_en``, the top's scan ports and ``tm_in_*`` on the west edge, and ``tm_out_*`` on the east edge.
 
@@ -532,7 +532,7 @@ The worst cut runs through bank 1, between banks 0 and 1 and the middle.
 Shrew-RCL floorplan counts the cut (section East-west tracks).
 The bank traffic of 1,112 wires stays above the partition row, where 2,705 tracks remain after the global router's derating, and the whole cut carries 2,781 wires against 4,995 derated tracks.
 
-The figures are estimates, to be confirmed by the global route of the top, which must finish with no overflow before detailed routing.
+The figures are estimates. Detailed routing of the lower belt needed more room than they give, and global routing keeps half of every layer back (Shrew-RCL floorplan, section Global routing).
 
 Power
 ~~~~~
@@ -544,7 +544,7 @@ The top's analysis takes 4 mW for each 256 x 256 macro and 1.5 mW for the contex
 Clock plan
 ----------
 
-``core_clk`` enters at the middle of the north edge and feeds a trunk along the south side of the band, with one tap over each partition's ``core_clk`` pin and the band's own tree above it.
+``core_clk`` enters at the middle of the north edge and feeds a trunk, an H-tree along the middle of the belt, with one tap over each partition's ``core_clk`` pin. Each tap also feeds the tree of the top's own registers that stand over that partition, and that tree is balanced against the partition's internal clock latency.
 Each ``rx_clk_<p>`` enters under its own partition on the south edge and is built inside the partition only.
 ``apb_clk`` feeds a small tree at the west end of the band.
 
@@ -564,11 +564,11 @@ It costs the same time on the paths into the macros, which start at flops placed
      - Path
      - Reason
    * - ``clk`` of the eight ``fakeram7_256x256``
-     - up to 100 ps early
+     - 60 ps early
      - macro output, bank select, capture flop
      - read in one cycle, and 50 ps of hold on the macro inputs
    * - ``rclk`` and ``wclk`` of the ``fakeregfile_128x64``
-     - up to 100 ps early
+     - 60 ps early
      - read port to the reentry unit's context registers
      - read in one cycle, and hold on the macro inputs
    * - Every other ``core_clk`` sink
@@ -577,6 +577,28 @@ It costs the same time on the paths into the macros, which start at flops placed
      -
 
 No offset may exceed 120 ps.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``d5ea524`` (the last change under ``rtl/``).
+Any later change to it needs a reason from a report, a review or a failing test, and is recorded with that reason.
+
+.. list-table:: Outlines at the freeze
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um²)
+     - Basis
+   * - ``rcl_port``
+     - 95.472 x 191.700
+     - 18,302
+     - 58% starting utilization of the first scan netlist's cell area (Shrew-RCL floorplan, section Partition)
+   * - ``rcl_top``
+     - 809.136 x 360.990
+     - 292,090
+     - the partition row, the belt and the band (Shrew-RCL floorplan, section Top)
 
 Test plan
 ---------

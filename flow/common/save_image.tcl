@@ -11,4 +11,5 @@ foreach control {{Layers/M1 false} {Layers/M2 false} {Nets/Power false} {Nets/Gr
 if {[info exists ::env(FLOW_AREA)] && $::env(FLOW_AREA) ne ""} {
   lappend options -area $::env(FLOW_AREA)
 }
-save_image -width 1600 {*}$options $::env(FLOW_IMAGE)
+set width [expr {[info exists ::env(FLOW_IMAGE_WIDTH)] ? $::env(FLOW_IMAGE_WIDTH) : 1600}]
+save_image -width $width {*}$options $::env(FLOW_IMAGE)

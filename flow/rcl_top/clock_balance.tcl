@@ -51,7 +51,7 @@ proc clock_delay {pin name} {
   set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
-  insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins [get_pins $pin] -buffer_name $name -net_name $name
+  insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}_out
   $inst setDoNotTouch $kept
 }
 

@@ -17,11 +17,17 @@ export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram7_256x256.lib \
   $(LIB_DIR)/fakeregfile_128x64.lib \
   $(PORT_VIEWS)/rcl_port_ss.lib
 
+# The partition's GDS is merged in, and the memories have no layout of their
+# own in the kit.
+PORT_GDS ?= $(PROJECT_DIR)/build/flow/rcl_port/results/asap7/rcl_port/base/6_final.gds
+export ADDITIONAL_GDS = $(PORT_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+
 # floorplan
 export DIE_AREA ?= 0 0 809.136 360.99
 export CORE_AREA ?= 0.432 1.08 808.704 359.91
 export FOOTPRINT_TCL = $(FLOW_DIR)/rcl_top/floorplan.tcl
-export PIN_ESCAPE_STRIP = 8.0
+export PIN_ESCAPE_STRIP ?= 8.0
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/rcl_top/post_floorplan.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/common/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/rcl_top/pdn.tcl
@@ -36,8 +42,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 export SCAN_PORT_EDGE = west
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/tools/rcl_top_buses.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/tools/rcl_top_buses.tcl
-export PLACE_DENSITY = 0.30
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 3
+export PLACE_DENSITY ?= 0.45
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT ?= 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/rcl_top/pre_repair.tcl
@@ -62,5 +68,6 @@ export MEMORY_CLOCK_OFFSET = 60
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rcl_top/pre_groute.tcl
+export TOP_ROUTE_ADJUSTMENT ?= M2 0.5 M3 0.5 M4 0.5 M5 0.5 M6 0.5 M7 0.5
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rcl_top/post_groute.tcl

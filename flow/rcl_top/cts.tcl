@@ -17,7 +17,7 @@ proc clock_buffer {name master x y input} {
   $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   lappend ::clock_trunk_cells $name
@@ -111,7 +111,7 @@ utl::info FLW 175 "core_clk trunk: [llength $::clock_trunk_cells] buffers, [llen
 create_ndr -name clock_trunk -spacing *2
 foreach name $::clock_trunk_cells {
   if {![string match clock_registers* $name]} {
-    assign_ndr -ndr clock_trunk -net $name
+    assign_ndr -ndr clock_trunk -net ${name}_out
   }
 }
 set_dont_touch [get_cells $::clock_trunk_cells]

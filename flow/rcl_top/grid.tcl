@@ -29,5 +29,3 @@ set m7_spacing 0.416
 set m7_pitch 43.2
 set m7_offset 10.08
 
-# global routing capacity kept back per layer
-set route_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}

@@ -171,8 +171,26 @@ foreach clock [all_clocks] {
             }
             puts $arrivals [format "%s,%.2f,%s,%s,%.2f,%.2f" $name $period [get_full_name $pin] \
                 [get_property [$pin instance] ref_name] [expr {$late - $offset}] [expr {$early - $offset}]]
+            set listed([get_full_name $pin]) 1
             incr count
         }
+    }
+
+    # A memory's write clock pin has no register arc in its view, so memory
+    # clock pins that the register list leaves out are added by name.
+    foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fake*"] -filter "name =~ *clk"] {
+        if {[info exists listed([get_full_name $pin])] || [lsearch -exact [get_full_name [get_property $pin clocks]] $name] < 0} {
+            continue
+        }
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {![string is double -strict $late] || ![string is double -strict $early]} {
+            puts "flat session: no arrival of $name at [get_full_name $pin]"
+            exit 2
+        }
+        puts $arrivals [format "%s,%.2f,%s,%s,%.2f,%.2f" $name $period [get_full_name $pin] \
+            [get_property [$pin instance] ref_name] $late $early]
+        incr count
     }
     puts $report "clock $name registers $count"
     incr clock_count
