@@ -99,3 +99,13 @@ The record of each run is in the file of the same name.
      - 0
      - 12,655 (71.0%)
      - 66,169
+   * - ``r08_top_route``
+     - rcl_top
+     - GDS, no router violation (first whole sign-off in its record)
+     - −133.9
+     - −17,321
+     - \+7.7 (FF)
+     - 138,168 tracks against half of each layer
+     - 0
+     - 7,929 own
+     - 62,092

@@ -11,6 +11,7 @@ estimate_parasitics -global_routing
 
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
+source $::env(FLOW_DIR)/rcl_port/tie_outputs.tcl
 detailed_placement
 global_route -end_incremental
 

@@ -71,3 +71,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rcl_top/pre_groute.tcl
 export TOP_ROUTE_ADJUSTMENT ?= M2 0.5 M3 0.5 M4 0.5 M5 0.5 M6 0.5 M7 0.5
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rcl_top/post_groute.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/rcl_top/post_route.tcl
+export TOP_UNBUFFERED_PORTS = apb_pwdata[0]
+export TOP_ECO_ROUNDS = 2
