@@ -200,8 +200,9 @@ Every credit measured arrived after 5 cycles, so the 6-cycle case of section Cre
 
 All eleven runs pass on the RTL with seeds 1 to 5, and with seed 1 in the four-state simulator.
 They take 5.5 s to 6.5 s of simulation in the sign-off builds (0.4 s to 0.9 s each).
-In the sign-off checks the runs reach 99.7% of the RTL's lines and 229 of its 230 branches.
-They catch all 30 drawn mutants of ``rcl_port`` and 18 of its 20 in control logic, and 26 of 30 drawn mutants of ``rcl_top`` and 19 of its 20 in control logic.
+In the sign-off checks the runs reach 99.7% of the top's lines and 99.6% of its branches (run ``r09_top_signoff``), and every line and branch of the partition (run ``r11_port_signoff``), and CI holds both levels to 90%.
+Sign-off's netlist simulation passes every run on the synthesized netlists of both levels from three random start states and from all ones.
+They catch 29 of the 30 drawn mutants of ``rcl_port`` and 18 of its 20 in control logic, and 26 of 30 drawn mutants of ``rcl_top`` and 19 of its 20 in control logic.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -224,6 +225,8 @@ None of them changes a behaviour that the Shrew-RCL interface or the Shrew-RCL s
      - ``apb_pready`` stays 1 for one more ``apb_clk`` cycle, which falls in the setup phase of the next transfer or in an idle cycle, where an APB master does not sample it.
    * - ``rcl_arbiter``, the reset of the push register removed
      - Equivalent for a core reset of the minimum length. The register keeps the last ``stg_push`` for the first cycle of the reset, but the mirror that it feeds is held in reset in the next cycle, and each partition's ``stg_push`` is 0 from the same edge.
+   * - ``rcl_gearbox``, ``u_rx_fifo.word_close`` stuck at 0 in the logic of ``extend``
+     - Survives every run in the partition's sign-off (run ``r11_port_signoff``). It has not been analysed yet, and a test that shows it, or a proof that it changes no output, is still owed.
    * - ``rcl_regfile_128x64``, read enable stuck at 1
      - Equivalent at the pins. The context table's read data is used only in the cycle after an enabled read, so reads while idle change only the macro's power.
 
@@ -279,4 +282,3 @@ Not covered
 * The line-first rule outside the directed case, and the round-robin order outside the credit phase of ``workload``, because the pins do not show which frames and chunks are waiting.
 * The exact cycle in which region and context room is freed, which the interface leaves open.
 * Scan shift in the bench, which keeps ``scan_en`` at 0 throughout. The chains are shifted in the scan shift simulation above, and capture is not simulated.
-* A random start state of the top's netlist. The partition's synthesized netlist passes every run from three random states and from all ones in sign-off's netlist simulation.

@@ -109,3 +109,33 @@ The record of each run is in the file of the same name.
      - 0
      - 7,929 own
      - 62,092
+   * - ``r09_top_signoff``
+     - rcl_top
+     - whole sign-off of ``r08_top_route``: FAIL (setup, port skew, IR, LVS, electrical; placement check stops)
+     - −127.8
+     - −14,680
+     - \+7.5 (FF)
+     - n/a
+     - 0 judged
+     - 7,932 own
+     - 62,157
+   * - ``r10_top_repairs``
+     - rcl_top
+     - GDS after the fixes, sign-off checks run alone: LVS, electrical and clocks pass
+     - −130.7
+     - −37,970
+     - \+5.9 (FF)
+     - 140,471 tracks against half of each layer
+     - 0 at routing
+     - 7,988 own
+     - 62,765
+   * - ``r11_port_signoff``
+     - rcl_port
+     - whole sign-off: SIGNOFF PASS
+     - \+79.4
+     - 0
+     - \+3.4
+     - n/a
+     - 0
+     - 12,656 (71.0%)
+     - 66,185

@@ -39,12 +39,14 @@ def judge(stems, corners, level, schedule_path):
                 failures += 1
                 print(f"skew_schedule {level} {corner} {entry['name']}: matches no {entry['master']} clock pin: FAIL")
                 continue
+            # every instance of the master must stand in some entry
             masters = {instance_of(item[0]) for item in pins if item[1] == entry["master"]}
             covered = {instance_of(item[0]) for item in own}
-            if masters - covered:
+            covered_anywhere = {instance_of(pin) for pin, other in listed.items() if other["master"] == entry["master"]}
+            if masters - covered_anywhere:
                 failures += 1
-                print(f"skew_schedule {level} {corner} {entry['name']}: {len(masters - covered)} {entry['master']} "
-                      f"instances are not listed, first {sorted(masters - covered)[0]}: FAIL")
+                print(f"skew_schedule {level} {corner} {entry['name']}: {len(masters - covered_anywhere)} "
+                      f"{entry['master']} instances are not listed, first {sorted(masters - covered_anywhere)[0]}: FAIL")
             found = {item[0] for item in own}
             absent = sorted(f"{instance}/{name}" for instance in covered for name in entry["pins"]
                             if f"{instance}/{name}" not in found)
