@@ -447,6 +447,12 @@ Power grid
      - 0.168
      - 10.8
      - 5.184
+   * - M5 over each memory
+     - straps of the memory's own grid over its M4 supply pins, joined to the M6 straps
+     - 0.120
+     - 0.168
+     - 2.16
+     - 0.36 from the memory's edge
    * - M6
      - straps over everything, joined to the partitions' M5 pins
      - 0.288

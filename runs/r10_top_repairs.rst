@@ -73,6 +73,14 @@ The checks that the fixes address were run alone (``signoff run signoff/rcl_top.
 
 The lines marked "pending row only" failed only on the stale pending rows, which are now removed.
 The better balanced tree also brought the port registers within the 50 ps of the clocks check, where run ``r09_top_signoff`` had 99 ps, and the project's clock targets now pass (``core_clk`` 577 ps and 89 ps at SS).
-IR drop could not run, because the partition's whole sign-off, which was emptying its folder at the time, holds the report that it reads. It is run again below.
+IR drop could not run there, because the partition's whole sign-off, which was emptying its folder at the time, holds the report that it reads.
+It was run again alone once that sign-off had passed (run ``r11_port_signoff``):
+
+.. code-block:: text
+
+   OPEN  ir  drop/VDD: 5.7319 % (at most 2), 40.1 mV at u_ctx_table.u_regfile.u_macro (455.54, 343.248)
+             drop/VSS: 5.7776 % (at most 2), 40.4 mV at u_ctx_table.u_regfile.u_macro (455.54, 342.864)
+
+The memories' own straps halved the drop at the register file, from 11.9%, but it is still almost three times the top's share.
 What was not run on this layout: DRC, routing, equivalence, the netlist simulations of the bench, power, mutants and coverage.
 The project's own checks were run on it: the scan shift and four-state reset simulations pass, the placement and supply checks pass, and flat timing fails as listed in ``signoff/pending``.
