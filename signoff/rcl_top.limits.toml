@@ -83,3 +83,7 @@ min = 95
 [[goal]]
 figure = "bench_credit_to_chunk_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 292090
