@@ -16,11 +16,17 @@ SLVT_LIMIT = 32.0
 HOLD_NAME = re.compile(r"hold\d+")
 SLVT_MASTER = re.compile(r".*_SL")
 
+# A hold buffer pads a scan link when the buffers behind it end only at scan
+# inputs of registers or at scan outputs of the level.
+SCAN_INPUT_PIN = "SI"
+SCAN_OUTPUT_PORT = re.compile(r"scan_out(\[\d+\])?")
+
 
 def read_lef(paths):
-    """{macro: (class, width, height)} and {site: height} in um."""
+    """{macro: (class, width, height)}, {site: height} in um, and {macro: output pins}."""
     macros = {}
     sites = {}
+    outputs = {}
     for path in paths:
         text = read_text(path)
         for kind, name, body in re.findall(r"^\s*(MACRO|SITE)\s+(\S+)\s*\n(.*?)^\s*END\s+\2\b", text, re.M | re.S):
@@ -35,9 +41,11 @@ def read_lef(paths):
             if not found:
                 raise CannotRun(f"{path}: macro {name} has no CLASS")
             macros[name] = (" ".join(found.group(1).split()), width, height)
+            outputs[name] = set(re.findall(r"^\s*PIN\s+(\S+)\s*\n(?:(?!^\s*END\s).)*?DIRECTION\s+OUTPUT\b",
+                                           body, re.M | re.S))
     if not macros:
         raise CannotRun("the LEF files hold no macros")
-    return macros, sites
+    return macros, sites, outputs
 
 
 def read_def(path):
@@ -62,12 +70,57 @@ def read_def(path):
     components = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(2), re.M)
     if len(components) != int(section.group(1)):
         raise CannotRun(f"{path}: COMPONENTS announces {section.group(1)}, {len(components)} read")
-    return die, rows, components
+
+    # connections of each net, ahead of its routing
+    nets = {}
+    section = re.search(r"^NETS\s+(\d+)\s*;(.*?)^END NETS", text, re.M | re.S)
+    if section:
+        for entry in re.split(r"\n\s*-\s+", "\n" + section.group(2))[1:]:
+            name = entry.split(None, 1)[0]
+            head = entry.split(";", 1)[0].split("+", 1)[0]
+            nets[name] = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+        if len(nets) != int(section.group(1)):
+            raise CannotRun(f"{path}: NETS announces {section.group(1)}, {len(nets)} read")
+    return die, rows, components, nets
+
+
+def hold_paths(components, nets, outputs):
+    """{hold buffer: set of 'scan', 'functional'} by what its buffers end at."""
+    masters = {name.replace("\\", ""): master for name, master in components}
+    holds = {name for name in masters if HOLD_NAME.fullmatch(name)}
+    output_net = {}
+    loads = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if inst != "PIN" and pin in outputs.get(masters.get(inst), ()):
+                output_net[inst] = net
+        loads[net] = [(inst, pin) for inst, pin in pins if inst == "PIN" or pin not in outputs.get(masters.get(inst), ())]
+    ends = {}
+
+    def follow(name):
+        if name in ends:
+            return ends[name]
+        ends[name] = set()
+        kinds = set()
+        for inst, pin in loads.get(output_net.get(name), []):
+            if inst == "PIN":
+                kinds.add("scan" if SCAN_OUTPUT_PORT.fullmatch(pin) else "functional")
+            elif inst in holds:
+                kinds |= follow(inst)
+            elif pin == SCAN_INPUT_PIN:
+                kinds.add("scan")
+            else:
+                kinds.add("functional")
+        ends[name] = kinds
+        return kinds
+
+    return {name: follow(name) for name in holds}
 
 
 def measure(def_path, lef_paths):
-    macros, sites = read_lef(lef_paths)
-    die, rows, components = read_def(def_path)
+    macros, sites, outputs = read_lef(lef_paths)
+    die, rows, components, nets = read_def(def_path)
+    paths = hold_paths(components, nets, outputs) if nets else {}
 
     # core outline from the rows
     left = bottom = float("inf")
@@ -82,7 +135,10 @@ def measure(def_path, lef_paths):
 
     # cells by kind
     figures = {"logic": 0.0, "logic_count": 0, "taps": 0.0, "fill": 0.0, "blocks": 0.0, "block_count": 0,
-               "hold": 0.0, "hold_count": 0, "slvt_count": 0}
+               "hold": 0.0, "hold_count": 0, "slvt_count": 0, "nets": bool(nets)}
+    for kind in ("scan", "functional", "both", "open"):
+        figures[f"hold_{kind}"] = 0.0
+        figures[f"hold_{kind}_count"] = 0
     for name, master in components:
         if master not in macros:
             raise CannotRun(f"{def_path}: master {master} of {name} is in no LEF")
@@ -94,6 +150,10 @@ def measure(def_path, lef_paths):
             if HOLD_NAME.fullmatch(name):
                 figures["hold"] += area
                 figures["hold_count"] += 1
+                ends = paths.get(name.replace("\\", ""), set())
+                kind = "both" if len(ends) > 1 else next(iter(ends), "open")
+                figures[f"hold_{kind}"] += area
+                figures[f"hold_{kind}_count"] += 1
             if SLVT_MASTER.fullmatch(master):
                 figures["slvt_count"] += 1
         elif kind == "CORE WELLTAP":
@@ -136,8 +196,11 @@ def main():
     parts = [(level, figures, 1)]
     if partition:
         parts.append((f"{level} partitions", partition, copies))
-        block = {key: figures[key] + copies * partition[key] for key in ("hold", "hold_count", "logic",
-                                                                          "logic_count", "slvt_count")}
+        summed = ["hold", "hold_count", "logic", "logic_count", "slvt_count"]
+        for kind in ("scan", "functional", "both", "open"):
+            summed += [f"hold_{kind}", f"hold_{kind}_count"]
+        block = {key: figures[key] + copies * partition[key] for key in summed}
+        block["nets"] = figures["nets"] and partition["nets"]
         parts.append((f"{level} block", block, 1))
 
     if arguments.figure == "hold_buffers":
@@ -149,6 +212,15 @@ def main():
             print(f"hold_buffer_share {label}: {count * part['hold_count']} cells named holdN, "
                   f"{count * part['hold']:.1f} of {count * part['logic']:.1f} um2 of standard cells, {share:.2f}% "
                   f"(limit {HOLD_LIMIT:.0f}%): {verdict}")
+            if not part["nets"]:
+                print(f"hold_buffer_split {label}: no NETS section, so scan and functional padding are not told apart")
+                continue
+            split = []
+            for kind, words in (("scan", "on scan links"), ("functional", "on functional paths"),
+                                ("both", "on both"), ("open", "driving nothing")):
+                split.append(f"{count * part[f'hold_{kind}_count']} {words} "
+                             f"({count * part[f'hold_{kind}']:.1f} um2, {100.0 * part[f'hold_{kind}'] / part['logic']:.2f}%)")
+            print(f"hold_buffer_split {label}: " + ", ".join(split))
         return 1 if missed else 0
 
     if arguments.figure == "slvt":
