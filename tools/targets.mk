@@ -188,6 +188,7 @@ cell_mix_bad:
 	$(TARGET_CHECK)/cell_mix.py --level bad --figure hold_buffers --def $(CELL_MIX_BAD)/bad.def --lef $(ASAP7_LEFS) \
 	  > $(TIMING_BAD_BUILD)/hold_buffers.txt; test $$? -eq 1
 	grep -E "hold_buffer_share bad: 3 cells named holdN, .*: FAIL" $(TIMING_BAD_BUILD)/hold_buffers.txt
+	grep -E "hold_buffer_split bad: 1 on scan links .*, 2 on functional paths " $(TIMING_BAD_BUILD)/hold_buffers.txt
 	$(TARGET_CHECK)/cell_mix.py --level bad --figure slvt --def $(CELL_MIX_BAD)/bad.def --lef $(ASAP7_LEFS) \
 	  > $(TIMING_BAD_BUILD)/slvt.txt; test $$? -eq 1
 	grep -E "slvt_share bad: 4 of 8 standard cells end in _SL, 50.00% .*: FAIL" $(TIMING_BAD_BUILD)/slvt.txt
