@@ -139,3 +139,13 @@ The record of each run is in the file of the same name.
      - 0
      - 12,656 (71.0%)
      - 66,185
+   * - ``r12_port_hold``
+     - rcl_port
+     - measurement of the layout of ``r11_port_signoff``: hold buffers by path, sign-off group slack alone
+     - \+79.4
+     - 0
+     - \+3.4
+     - n/a
+     - n/a
+     - 12,656 (71.0%)
+     - 66,185
