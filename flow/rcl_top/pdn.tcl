@@ -20,6 +20,20 @@ add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch 
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 
+# M7 pair over the register file
+# The register file lies 8 to 12 um from the nearest M7 pair, and its 7 mW
+# reached it along two M6 straps, which gave most of its static drop. One more
+# pair of supply pins is therefore centred over it.
+set core_x0 [expr {[[[ord::get_db_block] getCoreArea] xMin] / 1000.0}]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set offset [expr {0.16 * round(($centre - ($m7_width + $m7_spacing) / 2.0 - $core_x0) / 0.16)}]
+    add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $offset -number_of_straps 1
+  }
+}
+
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
