@@ -78,15 +78,24 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # The raw resets are asynchronous and reach only two-flop synchronizers, here
 # and inside the partitions. They take a nominal launch at 0 ps so that the
 # bound below times them, and the bound of one core period brings the release
-# to every synchronizer within a core cycle.
-set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_input_delay {*}$apb 0 [get_ports apb_rst_n]
+# to every synchronizer within a core cycle. The launch is at the clock's
+# source and not at the registers' mean arrival, because the bound ignores
+# clock latency and is meant for the wire and buffers alone.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
 for {set port 0} {$port < 8} {incr port} {
-    set_input_delay {*}[at_mean_arrival rx_clk_$port] 0 [get_ports rx_rst_n_$port]
+    set_input_delay -clock rx_clk_$port 0 [get_ports rx_rst_n_$port]
 }
 set reset_ports [get_ports {core_rst_n apb_rst_n rx_rst_n_*}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
+
+# The partition's view counts its own clock latency into the reset pins' arcs,
+# so the bound above lets the top's wire take what the partition needs. The top
+# gets the boundary share of 650 ps up to the partition pins, and the partition
+# keeps its own bound from there.
+set partition_resets [get_pins {u_port*/core_rst_n u_port*/rx_rst_n}]
+set_max_delay 650 -ignore_clock_latency -from $reset_ports -to $partition_resets
 
 # scan ports
 # The chains shift only with scan_en at 1, so here the scan ports are static.

@@ -140,6 +140,12 @@ The belt was first 52.86, sized from the east-west tracks at each cut (see below
 Detailed routing then left 255,000 to 300,000 violations, mostly shorts on M6 and M4 in the first 25 above the partitions, where each partition's 1,160 north pins meet the cells of the gather, the broadcast and the bus repeaters.
 The belt grew by 27.02 and the strip without rows was added, and global routing keeps half of every layer back (see Global routing), after which detailed routing closes.
 
+The specification asks for about 3 to 1, which at this width is a height of about 270.
+The least height that the partition row and the banks allow is the south margin, the partitions and the banks with the top margin, 4.32 + 191.70 + 84.00 + 1.09 = 281.1, or 2.88 to 1, with no belt at all.
+That leaves the belt's work to the band's logic channels and to the rows over the partitions, which the partitions keep for their own M1 to M5.
+Without the belt, each cut above the partition row would carry the broadcast, the gather and the traffic manager bus (1,555 wires) with the bank traffic on the tracks over the macros, and the partitions' 1,160 north pins each would fan out directly under the banks.
+The routed top with the gather reworked (run ``r12_top_gather``) still uses the whole belt for the repeaters of the three buses and for the read capture and the arbiter, so the belt was not shrunk in this run, and the aspect of 2.24 to 1 is listed as open in ``signoff/pending``.
+
 .. list-table::
    :header-rows: 1
 
@@ -216,7 +222,7 @@ The context table abuts bank 2 with its pin edge facing west into the middle log
      - ``u_loop_buffer.g_bank[1]``
    * - Middle
      - 259.72 to 459.72
-     - return ingress, read capture, reentry, and the context table at 451.36 (R0, y = 326.304)
+     - return ingress, read capture in a fence from 329.6 to 399.6 and y = 204 to 275, reentry, the arbiter and parser register east of the centre (404.57), and the context table at 451.36 (R0, y = 326.304)
    * - Bank 2
      - 459.72 (MY), 510.97 (R0)
      - ``u_loop_buffer.g_bank[2]``
@@ -225,11 +231,13 @@ The context table abuts bank 2 with its pin edge facing west into the middle log
      - ``u_loop_buffer.g_bank[3]``
    * - East end
      - 629.72 to 808.70
-     - arbiter, parser register, and the second traffic manager stage in a fence 20 wide along the east edge from y = 204 to 275
+     - the second traffic manager stage in a fence 20 wide along the east edge from y = 204 to 275
 
 The two traffic manager stages are fenced because the placer otherwise moves each stage toward the other, and the 500 ps budget at the pins is then spent on wire.
 The fences and the bus pins sit low in the band, so that the bus between the stages runs along the belt and over the partition row rather than over the banks.
 A fence also keeps other cells out, so no second fence is placed beside it, and the rows next to each strip stay open for the buffers between the pins and the flops.
+The read capture is fenced just west of the centre, because the placer otherwise puts it under bank 2, about 450 from partition 0's broadcast pins.
+There it lies about 230 from the pins of both outer banks and at most about 390 from any partition.
 The bus between the stages is about 770 long and is buffered again in one pass after the timing repair, because successive repairs leave it with clusters of small buffers.
 
 Buses along the partition row
@@ -239,8 +247,13 @@ The broadcast, the gather and the traffic manager bus each cross the whole row, 
 
 Synthesis turns the eight-way OR of the gather into a balanced tree of an OR4 and an OR5 per bit.
 Its first gate collects partitions 0 to 3 at one spot, so up to two copies of the bus would cross the rows under banks 0, 1 and 3.
-After the floorplan the flow therefore rebuilds each such tree as a chain of seven OR2 gates in port order, which ends at the parser register in the east end (``gather_chain.tcl``).
-Each stage then sits over its own partition's pin and one copy of the bus crosses each cut.
+After the floorplan the flow therefore rebuilds each such tree as two chains of OR2 gates in port order, partitions 0 to 3 eastward and 7 to 4 westward, joined by a seventh gate beside the parser register just east of the centre (``gather_chain.tcl``).
+Each stage then sits over its own partition's pin, one copy of the bus crosses each cut between partitions, and at most four gates lie in series.
+
+The longest gather wire follows from the partition pitch of 100.512 and the partition's byte lanes.
+With the parser register at the east end (x about 650 in run ``r10_top_repairs``), the westmost output pin of partition 0 (x about 6) ran about 645 along the row and about 30 up into the belt, seven gates deep.
+With the register just east of the centre (median x = 437 in run ``r12_top_gather``), the longest run is from that pin to the join, about 430, or from the eastmost pin of partition 7 (x about 803) back to it, about 365, four gates deep.
+The longest wire is therefore about two thirds of what it was, and the worst path has three gates fewer.
 OR is associative, so the netlist keeps the function of the RTL, and the placed top passes the equivalence check against it.
 Of the 576 bits, 573 are rebuilt, and three bits of ``out_meta`` whose cone is not a plain OR of the eight partitions keep the synthesized form.
 
@@ -272,7 +285,8 @@ Pins
 ~~~~
 
 Every pin that feeds a partition is placed straight under that partition's pin, on the same layer and at the same x.
-The return stream sits over the west part of the middle, so that it is in the west half of the north edge, and the parser interface sits over the east end.
+The return stream sits over the west part of the middle, so that it is in the west half of the north edge, and the parser interface sits just east of the centre over the arbiter.
+The 579 parser pins alternate between M5 and M7, so that they fit between the centre and the context table and none lies over a macro.
 
 .. list-table::
    :header-rows: 1
@@ -285,16 +299,16 @@ The return stream sits over the west part of the middle, so that it is in the we
      - M3
      - 1,232
      - ``mac<p>_*``, ``rx_clk_<p>``, ``rx_rst_n_<p>``, ``scan_in[8p+7:8p]``, ``scan_out[8p+7:8p]``, under partition *p*
-   * - North, 261.72 to 400.57
+   * - North, 261.72 to 396.57
      - M5
      - 578
      - ``ret_valid``, ``ret_ready``, ``ret_meta``, ``ret_data``
-   * - North, centre
+   * - North, 398.57 to 402.57
      - M5
      - 2
      - ``core_rst_n``, ``core_clk``
-   * - North, 630.72 to 807.14
-     - M5
+   * - North, 404.57 to 450.36
+     - M5 and M7 in turn
      - 579
      - ``prs_credit``, ``prs_block_reset``, ``prs_valid``, ``prs_meta``, ``prs_data``
    * - West, 204.0 to 275.0

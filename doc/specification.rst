@@ -515,18 +515,18 @@ The eight partitions stand in port order along the south edge, with channels of 
 Their origins lie on a 0.144 um grid in x, where the M3 and M5 tracks of both levels meet, and on a 4.32 um grid in y, where the rows and the M4 and M6 tracks meet.
 A belt 79.88 um tall between the partition row and the macros holds the broadcast and gather logic. Its lowest 8 um have no rows, to leave room for the wires that leave the partitions' north pins.
 
-The band along the north edge holds, from west to east, the APB registers and the first traffic manager stage, banks 0 and 1, the return ingress, read capture, context table and reentry unit, banks 2 and 3, and the arbiter, parser output register and second traffic manager stage.
+The band along the north edge holds, from west to east, the APB registers and the first traffic manager stage, banks 0 and 1, the return ingress, read capture, context table, reentry unit, arbiter and parser output register, banks 2 and 3, and the second traffic manager stage.
 Each bank is an MY macro and an R0 macro whose pin edges face one common logic channel of 18 um.
 The macros keep R0 or MY because their pins are on M4 along one 84 um edge, and that sets the band's height. With the belt that detailed routing needs below it, the top comes out at 2.24:1 rather than 3:1.
 
-Top pins are placed as follows: ``mac*``, ``rx_clk_*``, ``rx_rst_n_*`` and each partition's scan ports on the south edge under their partition, ``ret_*`` on the north edge over the west half of the middle, ``prs_*`` on the north edge at the east end, ``core_clk`` and ``core_rst_n`` at the middle of the north edge, ``apb_*``, ``scan_en``, the top's scan ports and ``tm_in_*`` on the west edge, and ``tm_out_*`` on the east edge.
+Top pins are placed as follows: ``mac*``, ``rx_clk_*``, ``rx_rst_n_*`` and each partition's scan ports on the south edge under their partition, ``ret_*`` on the north edge over the west half of the middle, ``prs_*`` on the north edge just east of the centre, ``core_clk`` and ``core_rst_n`` at the middle of the north edge, ``apb_*``, ``scan_en``, the top's scan ports and ``tm_in_*`` on the west edge, and ``tm_out_*`` on the east edge.
 
 East-west tracks
 ~~~~~~~~~~~~~~~~
 
 Over a macro only M6 runs east-west, and over a partition only M6 is free, so east-west wiring is the top's scarce resource.
 The write bus leaves the middle toward both bank pairs, and the bank select is chained from the outer bank toward the capture flop in the middle, so the bank traffic stays in the band.
-The traffic manager bus, the broadcast and the gather are held to M4 to M7 along the partition row. The gather is a chain of OR2 gates in port order toward the east end, so each cut carries it once.
+The traffic manager bus, the broadcast and the gather are held to M4 to M7 along the partition row. The gather is two chains of OR2 gates in port order that meet at the parser register just east of the centre, so each cut between partitions carries it once.
 The worst cut runs through bank 1, between banks 0 and 1 and the middle.
 
 Shrew-RCL floorplan counts the cut (section East-west tracks).

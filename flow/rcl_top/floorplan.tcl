@@ -99,18 +99,33 @@ foreach port [$block getBTerms] {
     -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] 0.15] -pin_size [list $width 0.3]
 }
 
-# north: return stream over the west of the middle, parser over the east end,
-# clock and reset at the centre
+# north: return stream west of the centre, clock and reset at the centre,
+# parser just east of it over the arbiter
+# The parser pins alternate between M5 and M7, so that all 579 fit between
+# the centre and the context table and none lies over a macro.
 set die_width [expr {[$die dx] / double($units)}]
+set centre [expr {$die_width / 2}]
 set m5_keepout [list $m5_offset $m5_pitch [expr {2 * $m5_width + $m5_spacing}]]
+set m7_keepout [list $m7_offset $m7_pitch [expr {2 * $m7_width + $m7_spacing}]]
 spread_pins north M5 [concat [ports_in_order ret_valid] [ports_in_order ret_ready] \
   [ports_in_order ret_meta*] [ports_in_order ret_data*]] \
-  [expr {$middle_x0 + 2.0}] [expr {$die_width / 2 - 4.0}] $m5_keepout
+  [expr {$middle_x0 + 2.0}] [expr {$centre - 8.0}] $m5_keepout
 spread_pins north M5 [concat [ports_in_order core_rst_n] [ports_in_order core_clk]] \
-  [expr {$die_width / 2 - 2.0}] [expr {$die_width / 2 + 2.0}] $m5_keepout
-spread_pins north M5 [concat [ports_in_order prs_credit] [ports_in_order prs_block_reset] \
-  [ports_in_order prs_valid] [ports_in_order prs_meta*] [ports_in_order prs_data*]] \
-  [expr {$east_x0 + 2.0}] [expr {$die_width - 2.0}] $m5_keepout
+  [expr {$centre - 6.0}] [expr {$centre - 2.0}] $m5_keepout
+
+set parser_ports [concat [ports_in_order prs_credit] [ports_in_order prs_block_reset] \
+  [ports_in_order prs_valid] [ports_in_order prs_meta*] [ports_in_order prs_data*]]
+set parser_m5 {}
+set parser_m7 {}
+foreach {even odd} $parser_ports {
+  lappend parser_m5 $even
+  if {$odd ne ""} {
+    lappend parser_m7 $odd
+  }
+}
+set table_x [expr {[[$table getBBox] xMin] / double($units)}]
+spread_pins north M5 $parser_m5 $centre [expr {$table_x - 1.0}] $m5_keepout
+spread_pins north M7 $parser_m7 $centre [expr {$table_x - 1.0}] $m7_keepout
 
 # west and east: the traffic manager bus low on M6, APB and scan above it on M4
 set band_y1 [expr {[$die dy] / double($units) - 2.0}]

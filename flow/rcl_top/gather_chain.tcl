@@ -1,6 +1,8 @@
 # synthesis balances the gather's eight-way OR into a tree that brings up to
-# two copies of the bus under the banks. Each tree is rebuilt as a chain of
-# OR2 gates in port order, so that one copy crosses each cut.
+# two copies of the bus under the banks. Each tree is rebuilt as two chains of
+# OR2 gates in port order that meet at the parser register, so that one copy
+# crosses each cut and the longest wire runs from an end partition to the
+# middle.
 set block [ord::get_db_block]
 set or_master [[ord::get_db] findMaster OR2x2_ASAP7_75t_R]
 if {$or_master eq "NULL"} {
@@ -107,7 +109,8 @@ foreach iterm [[lindex $ports 0] getITerms] {
     continue
   }
 
-  # chain in port order
+  # two chains in port order, 0 to 3 eastward and 7 to 4 westward, joined
+  # by a last gate just east of the die's centre
   foreach gate $gates {
     set net [[output_of $gate] getNet]
     odb::dbInst_destroy $gate
@@ -115,19 +118,23 @@ foreach iterm [[lindex $ports 0] getITerms] {
       odb::dbNet_destroy $net
     }
   }
-  set previous [[[lindex $ports 0] findITerm $pin] getNet]
-  for {set p 1} {$p < 8} {incr p} {
-    set gate [odb::dbInst_create $block $or_master "gather_chain_${rebuilt}_$p"]
-    if {$p == 7} {
-      set out $root
-    } else {
+  set ends {}
+  foreach {side order} {west {0 1 2 3} east {7 6 5 4}} {
+    set previous [[[lindex $ports [lindex $order 0]] findITerm $pin] getNet]
+    foreach p [lrange $order 1 end] {
+      set gate [odb::dbInst_create $block $or_master "gather_chain_${rebuilt}_$p"]
       set out [odb::dbNet_create $block "gather_chain_${rebuilt}_${p}_out"]
+      [$gate findITerm A] connect $previous
+      [$gate findITerm B] connect [[[lindex $ports $p] findITerm $pin] getNet]
+      [$gate findITerm Y] connect $out
+      set previous $out
     }
-    [$gate findITerm A] connect $previous
-    [$gate findITerm B] connect [[[lindex $ports $p] findITerm $pin] getNet]
-    [$gate findITerm Y] connect $out
-    set previous $out
+    lappend ends $previous
   }
+  set gate [odb::dbInst_create $block $or_master "gather_chain_${rebuilt}_join"]
+  [$gate findITerm A] connect [lindex $ends 0]
+  [$gate findITerm B] connect [lindex $ends 1]
+  [$gate findITerm Y] connect $root
   incr rebuilt
 }
 
