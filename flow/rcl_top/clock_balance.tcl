@@ -85,6 +85,10 @@ proc balance_columns {stage} {
       continue
     }
     set pins [register_clock_pins [[$column findITerm Y] getNet]]
+    if {![llength $pins]} {
+      utl::info FLW 180 "column $p: no registers behind its tree"
+      continue
+    }
     for {set step 0} {$step < 16} {incr step} {
       set target [expr {[get_property [get_pins u_port$p/core_clk] arrival_max_rise] + $partition}]
       set miss [expr {$target - [mean_arrival $pins]}]
