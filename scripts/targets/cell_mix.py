@@ -21,6 +21,13 @@ SLVT_MASTER = re.compile(r".*_SL")
 SCAN_INPUT_PIN = "SI"
 SCAN_OUTPUT_PORT = re.compile(r"scan_out(\[\d+\])?")
 
+# kinds of placed cell besides hold buffers: the clock tree by its builders'
+# names, the scan enable tree as the buffers reached from scan_en, and every
+# other buffer or inverter as a repeater
+CLOCK_NAME = re.compile(r"(clkbuf_|clock_|clkload).*")
+BUFFER_MASTER = re.compile(r"(BUF|INV|HB)\w*")
+SCAN_ENABLE_PORT = "scan_en"
+
 
 def read_lef(paths):
     """{macro: (class, width, height)}, {site: height} in um, and {macro: output pins}."""
@@ -117,10 +124,32 @@ def hold_paths(components, nets, outputs):
     return {name: follow(name) for name in holds}
 
 
+def scan_enable_tree(components, nets, outputs):
+    """Buffers and inverters driven from the scan enable port, directly or through others."""
+    masters = {name.replace("\\", ""): master for name, master in components}
+    driven = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if inst != "PIN" and pin in outputs.get(masters.get(inst), ()):
+                driven[inst] = net
+    loads = {net: [inst for inst, pin in pins if inst != "PIN" and pin not in outputs.get(masters.get(inst), ())]
+             for net, pins in nets.items()}
+    start = [net for net, pins in nets.items() if ("PIN", SCAN_ENABLE_PORT) in pins]
+    tree = set()
+    while start:
+        net = start.pop()
+        for inst in loads.get(net, []):
+            if inst not in tree and BUFFER_MASTER.fullmatch(masters.get(inst, "")) and inst in driven:
+                tree.add(inst)
+                start.append(driven[inst])
+    return tree
+
+
 def measure(def_path, lef_paths):
     macros, sites, outputs = read_lef(lef_paths)
     die, rows, components, nets = read_def(def_path)
     paths = hold_paths(components, nets, outputs) if nets else {}
+    enable_tree = scan_enable_tree(components, nets, outputs) if nets else set()
 
     # core outline from the rows
     left = bottom = float("inf")
@@ -139,6 +168,8 @@ def measure(def_path, lef_paths):
     for kind in ("scan", "functional", "both", "open"):
         figures[f"hold_{kind}"] = 0.0
         figures[f"hold_{kind}_count"] = 0
+    for kind in ("clock", "enable", "repeater"):
+        figures[f"{kind}_count"] = 0
     for name, master in components:
         if master not in macros:
             raise CannotRun(f"{def_path}: master {master} of {name} is in no LEF")
@@ -156,6 +187,15 @@ def measure(def_path, lef_paths):
                 figures[f"hold_{kind}_count"] += 1
             if SLVT_MASTER.fullmatch(master):
                 figures["slvt_count"] += 1
+            plain = name.replace("\\", "")
+            if HOLD_NAME.fullmatch(name):
+                pass
+            elif CLOCK_NAME.fullmatch(plain):
+                figures["clock_count"] += 1
+            elif plain in enable_tree:
+                figures["enable_count"] += 1
+            elif BUFFER_MASTER.fullmatch(master):
+                figures["repeater_count"] += 1
         elif kind == "CORE WELLTAP":
             figures["taps"] += area
         elif kind == "CORE SPACER":
@@ -242,6 +282,12 @@ def main():
     print(f"outline {level} cells: {figures['logic_count']} standard cells in {figures['logic']:.1f} um2, "
           f"taps {figures['taps']:.1f} um2, {figures['block_count']} macros and partitions in "
           f"{figures['blocks']:.1f} um2, fill {figures['fill']:.1f} um2")
+    if figures["nets"]:
+        print(f"outline {level} cell kinds: {figures['hold_count']} hold buffers, {figures['repeater_count']} repeaters, "
+              f"{figures['clock_count']} clock tree cells, {figures['enable_count']} scan enable tree cells, "
+              f"{figures['logic_count'] - figures['hold_count'] - figures['repeater_count'] - figures['clock_count'] - figures['enable_count']} other")
+    else:
+        print(f"outline {level} cell kinds: no NETS section, so the kinds are not told apart")
     print(f"outline {level} utilization: {100.0 * used / core_area:.1f}% of the core "
           f"(standard cells, taps, macros and partitions; fill left out)")
     return 0
