@@ -121,12 +121,8 @@ top_floorplan: port_routed_abstract $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_
 	$(TOP_ORFS) floorplan
 	$(call FLOW_DEF,$(TOP_RESULTS)/2_floorplan.odb,$(TOP_RESULTS)/2_floorplan.def)
 
-# The flow's clock tree step reads 3_place.odb, the placement before its
-# timing repair, so the repaired placement takes its place and the level
-# stays one chain of databases.
 top_place: top_floorplan
 	$(TOP_ORFS) place place_repair_timing
-	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 	$(call FLOW_DEF,$(TOP_RESULTS)/3_place.odb,$(TOP_RESULTS)/3_place.def)
 	$(call FLOW_DEF,$(TOP_RESULTS)/3_6_place_repair_timing.odb,$(TOP_RESULTS)/3_6_place_repair_timing.def,$(TOP_RESULTS)/3_6_place_repair_timing.v)
 	$(call FLOW_PICTURE,$(TOP_RESULTS)/3_6_place_repair_timing.def,$(TOP_WORK)/rcl_top_place.png,$(ASAP7_LEFS) $(MACRO_LEFS) $(PORT_ROUTED_VIEWS)/rcl_port.lef)
