@@ -4,7 +4,7 @@ POPPY ?= poppy
 PYTHON ?= python3
 TOOL_THREADS ?= 4
 BUILD_DIR ?= build
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 
 rtl_sources := rtl/rcl_pkg.sv $(filter-out rtl/rcl_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
