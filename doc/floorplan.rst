@@ -144,7 +144,7 @@ The specification asks for about 3 to 1, which at this width is a height of abou
 The least height that the partition row and the banks allow is the south margin, the partitions and the banks with the top margin, 4.32 + 191.70 + 84.00 + 1.09 = 281.1, or 2.88 to 1, with no belt at all.
 That leaves the belt's work to the band's logic channels and to the rows over the partitions, which the partitions keep for their own M1 to M5.
 Without the belt, each cut above the partition row would carry the broadcast, the gather and the traffic manager bus (1,555 wires) with the bank traffic on the tracks over the macros, and the partitions' 1,160 north pins each would fan out directly under the banks.
-The routed top with the gather reworked (run ``r12_top_gather``) still uses the whole belt for the repeaters of the three buses and for the read capture and the arbiter, so the belt was not shrunk in this run, and the aspect of 2.24 to 1 is listed as open in ``signoff/pending``.
+The routed top with the gather reworked (run ``r13_top_gather``) still uses the whole belt for the repeaters of the three buses and for the read capture and the arbiter, so the belt was not shrunk in this run, and the aspect of 2.24 to 1 is listed as open in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +222,7 @@ The context table abuts bank 2 with its pin edge facing west into the middle log
      - ``u_loop_buffer.g_bank[1]``
    * - Middle
      - 259.72 to 459.72
-     - return ingress, read capture in a fence from 329.6 to 399.6 and y = 204 to 275, reentry, the arbiter and parser register east of the centre (404.57), and the context table at 451.36 (R0, y = 326.304)
+     - return ingress, read capture, reentry, the arbiter and parser register east of the centre (404.57), and the context table at 451.36 (R0, y = 326.304)
    * - Bank 2
      - 459.72 (MY), 510.97 (R0)
      - ``u_loop_buffer.g_bank[2]``
@@ -236,8 +236,8 @@ The context table abuts bank 2 with its pin edge facing west into the middle log
 The two traffic manager stages are fenced because the placer otherwise moves each stage toward the other, and the 500 ps budget at the pins is then spent on wire.
 The fences and the bus pins sit low in the band, so that the bus between the stages runs along the belt and over the partition row rather than over the banks.
 A fence also keeps other cells out, so no second fence is placed beside it, and the rows next to each strip stay open for the buffers between the pins and the flops.
-The read capture is fenced just west of the centre, because the placer otherwise puts it under bank 2, about 450 from partition 0's broadcast pins.
-There it lies about 230 from the pins of both outer banks and at most about 390 from any partition.
+The placer puts the read capture under bank 2, about 450 from partition 0's broadcast pins, which makes the broadcast to partition 0 the longest path after the gather.
+A fence just west of the centre would bring it within about 390 of every partition, but a fence over the whole belt pushed the gather's buffers around its edge (run ``r13_top_gather``), so the capture is not fenced.
 The bus between the stages is about 770 long and is buffered again in one pass after the timing repair, because successive repairs leave it with clusters of small buffers.
 
 Buses along the partition row
@@ -252,7 +252,7 @@ Each stage then sits over its own partition's pin, one copy of the bus crosses e
 
 The longest gather wire follows from the partition pitch of 100.512 and the partition's byte lanes.
 With the parser register at the east end (x about 650 in run ``r10_top_repairs``), the westmost output pin of partition 0 (x about 6) ran about 645 along the row and about 30 up into the belt, seven gates deep.
-With the register just east of the centre (median x = 437 in run ``r12_top_gather``), the longest run is from that pin to the join, about 430, or from the eastmost pin of partition 7 (x about 803) back to it, about 365, four gates deep.
+With the register just east of the centre (median x = 437 in run ``r13_top_gather``), the longest run is from that pin to the join, about 430, or from the eastmost pin of partition 7 (x about 803) back to it, about 365, four gates deep.
 The longest wire is therefore about two thirds of what it was, and the worst path has three gates fewer.
 OR is associative, so the netlist keeps the function of the RTL, and the placed top passes the equivalence check against it.
 Of the 576 bits, 573 are rebuilt, and three bits of ``out_meta`` whose cone is not a plain OR of the eight partitions keep the synthesized form.

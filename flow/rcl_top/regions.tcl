@@ -37,12 +37,3 @@ set strip [expr {int(20.0 * $units)}]
 fence traffic_west [$core xMin] [expr {[$core xMin] + $strip}] $fence_y0 $fence_y1 {u_tm_pipe.west_*}
 fence traffic_east [expr {[$core xMax] - $strip}] [$core xMax] $fence_y0 $fence_y1 {u_tm_pipe.tm_out_*}
 
-# read capture
-# Left to itself the placer puts the capture flops under bank 2, about
-# 450 um from partition 0's broadcast pins. Just west of the centre they lie
-# about 230 um from the outer banks' pins on both sides and at most about
-# 390 um from any partition, while the arbiter keeps the east side of the
-# centre.
-set centre [expr {([$core xMin] + [$core xMax]) / 2}]
-fence read_capture [expr {$centre - int(75.0 * $units)}] [expr {$centre - int(5.0 * $units)}] \
-  $fence_y0 $fence_y1 {u_loop_buffer.read_data*}

@@ -1,0 +1,79 @@
+r13_top_gather: the gather in two chains that meet at a centred parser register
+=================================================================================
+
+Run ``r10_top_repairs`` missed setup by 130.7 ps on the gather into the parser register, which sat at the east end of the band, about 645 um and seven OR2 gates from partition 0's output pins.
+This run moves the arbiter and the parser register just east of the centre, rebuilds each gather bit as two chains that meet there (partitions 0 to 3 eastward, 7 to 4 westward, one join gate), and puts the parser pins over the arbiter (Shrew-RCL floorplan, section Buses along the partition row).
+The change was reviewed before it was built, and its findings are R18 to R23 in the design review.
+The partition is the layout of run ``r11_port_signoff``, built again from the same inputs in this run and found identical to it (the same ``6_final.def`` and ``6_final.v``, byte for byte).
+
+Trial with the pins on M5 alone
+-------------------------------
+
+The first trial kept the parser pins on M5, from the centre to 8 um over bank 2, and the top's constraints as before, apart from a share of 650 ps of the reset bound up to the partition pins.
+On the global routes the gather's worst endpoint came to −78.7 ps (``u_arbiter.prs_data[348]``), against about −200 ps on the global routes of run ``r10_top_repairs``, and the parser register stood where the plan puts it (median x = 437 um, y = 227 um).
+
+.. code-block:: text
+
+   -307.00 u_port7/core_rst_n
+   -306.18 u_port0/core_rst_n
+   -80.05  u_port0/bc_data[6]
+   -78.71  u_arbiter.prs_data[348]$_DFF_P_/D
+
+Two other causes showed up.
+The raw resets took their input delay from the mean clock arrival at the registers (568 ps), and the bound ignores only clock latency, so the new share left the top 82 ps of wire.
+The resets now launch at their clock's source, which is what the bound was written for.
+The broadcast's worst path started at the read capture, which the placer had put under bank 2 (median x = 498 um), about 450 um from partition 0's pins.
+The capture is now fenced just west of the centre.
+The review also found the parser pins too dense on M5 and partly over macros (R18), so they now alternate between M5 and M7 and end west of the context table.
+
+Trials with the read capture fenced
+-----------------------------------
+
+The second trial added those fixes, an M7 supply pair over the register file, and started the clock tree from the placement after its timing repair, so that the top would be one chain of databases.
+On the global routes it missed setup by 959 ps.
+Each bad path ran from a partition pin through a string of about 30 slew buffers (``load_slew*``, most with a load of 1 to 3 fF) before its first gather gate.
+
+.. code-block:: text
+
+   u_port3/out_data[364] (rcl_port)        872.4
+   ... 30 BUFx2 and BUFx3 in series ...
+   gather_chain_293_3/B (OR2x2)           2267.8
+   u_arbiter.prs_data[364]$_DFF_P_/D      2373.5   slack -959.3
+
+The repaired placement was taken for the cause at first, and the third trial started the tree from the unrepaired placement again, but it missed by 876 ps on the same kind of path.
+The cause was the fence of the read capture, which covered the whole height of the belt from x = 329.6 to 399.6.
+A fence keeps every other cell out, so the buffers of the wires from partition 3's output pins (x = 327 to 400) to their gather gates (x = 400, just east of the fence) were legalized outside it, around its edge, and the repairs then added more.
+The fence is removed again, and the read capture is left to the placer as in the first trial.
+Whether the repaired placement can start the tree was not tested again, so the chain of databases stays open at both levels.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``r10_top_repairs``
+     - trial on M5
+     - fenced, repaired placement
+     - fenced, unrepaired placement
+   * - WNS SS on the global routes (ps)
+     - about −200 (gather)
+     - −307.0 (reset share), −78.7 (gather), −80.1 (broadcast)
+     - −959.3 (gather)
+     - −876.4 (gather)
+   * - Hold buffers of the top
+     - 10.28% (final)
+     - 11.59%
+     - 9.81%
+     - 10.14%
+   * - Global-route congestion (tracks)
+     - 140,471
+     - 117,086
+     - 135,468
+     - 139,456
+
+What was not run
+----------------
+
+No whole sign-off was run on any layout of this change.
