@@ -73,6 +73,18 @@ Figures
      - 135,468
      - 139,456
 
+Final trial
+-----------
+
+The fourth trial, without the fence, came to −50.0 ps on the global routes (TNS −1.1 ns), now on the traffic manager bus (``u_tm_pipe.tm_out_data[14]``), with the gather at −34.7 ps (``u_arbiter.prs_meta[42]``) and −31.9 ps (``u_arbiter.prs_data[378]``).
+The raw resets no longer appear among the misses.
+Hold buffers were 10.75% of the top's cell area.
+Global routing reported 153,514 tracks of congestion against half of every layer, most of it in the belt over partition 4, where the gather's joins and the parser register now sit, and on M6 over bank 1.
+The picture below was drawn by ``flow/rcl_top/congestion_map.py`` from that global route (red horizontal, blue vertical layers).
+
+.. image:: ../doc/images/rcl_top_congestion_gather.png
+   :width: 640
+
 What was not run
 ----------------
 
