@@ -124,13 +124,13 @@ The bench runs are those of Shrew-RCL verification, section Runs.
      - 579 pins at two M5 tracks each, between the centre and 8 um over bank 2, left too few free tracks once the M5 straps were taken out, and about 170 pins lay over the context table and bank 2, where only M5 and above can reach them.
      - medium
      - The parser pins alternate between M5 and M7 and end 1 um west of the context table, so none lies over a macro.
-     - Floorplan check in CI, global route of run ``r12_top_gather``
+     - Floorplan check in CI, global route of run ``r13_top_gather``
    * - R19
      - Skew on the parser register costs hold buffers
      - A late clock of about 120 ps at SS on the parser register leaves the short branches from partitions 3 and 4 about 50 ps short of hold at FF on all 577 bits, about 4,600 delay cells, which would break the top's 10% share.
      - medium
      - No offset is scheduled on the parser register. Its setup is closed by the shorter gather and by sizing, and any offset that is later needed is listed in the skew schedule with the hold buffers that it costs.
-     - Hold-buffer share in ``make targets``, run ``r12_top_gather``
+     - Hold-buffer share in ``make targets``, run ``r13_top_gather``
    * - R20
      - Two granted partitions would corrupt the parser word without notice
      - A hold miss on a grant wire at FF would let a partition drive its output one cycle early while another still drives, and the OR of two chunks would reach the parser as valid.
@@ -142,7 +142,7 @@ The bench runs are those of Shrew-RCL verification, section Runs.
      - The joins and the parser register lie up to 46 um east of the centre, so partition 7's bits run west to the join and back east, and about 1,900 wires cross x = 430 in the belt.
      - low
      - The join gates are placed by the placer next to the register, and global routing confirms the cut.
-     - Global route of run ``r12_top_gather``
+     - Global route of run ``r13_top_gather``
    * - R22
      - Three metadata bits are not a plain OR of the partitions
      - Their synthesized cone is not the eight-way OR, so the rebuild leaves them as trees and their wiring is not planned.
@@ -154,4 +154,4 @@ The bench runs are those of Shrew-RCL verification, section Runs.
      - The routed top failed 590 endpoints against 577 parser register bits.
      - low
      - The other endpoints were broadcast and reset pins of the partitions. Each run record names the worst endpoints.
-     - Run records ``r10_top_repairs`` and ``r12_top_gather``
+     - Run records ``r10_top_repairs`` and ``r13_top_gather``
