@@ -149,3 +149,13 @@ The record of each run is in the file of the same name.
      - n/a
      - 12,656 (71.0%)
      - 66,185
+   * - ``r13_top_gather``
+     - rcl_top
+     - GDS with the gather in two chains, no router violation; three trials before it on the global routes (see record)
+     - \+3.1
+     - 0
+     - \+8.4 (FF)
+     - 153,514 tracks against half of each layer
+     - 0 at routing
+     - 7,578 own
+     - 60,643

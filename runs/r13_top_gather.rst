@@ -85,7 +85,59 @@ The picture below was drawn by ``flow/rcl_top/congestion_map.py`` from that glob
 .. image:: ../doc/images/rcl_top_congestion_gather.png
    :width: 640
 
+Routed result
+-------------
+
+The fourth trial was routed to GDS with no router violation.
+On the extracted routes the top missed by 58.2 ps before the repair rounds, and the two rounds closed it.
+
+.. code-block:: text
+
+   [INFO RCX-0910] Routed: setup slack -58.203, total -1516.044, hold slack 8.398, pins at or over limits 0.
+   [INFO RCX-0911] Round 1 kept: setup slack -8.081, total -56.081, hold slack 8.398, pins at or over limits 0.
+   [INFO RCX-0911] Round 2 kept: setup slack 3.323, total 0.000, hold slack 8.398, pins at or over limits 0.
+
+The flow's final report, extracted, at SS and FF:
+
+.. code-block:: text
+
+   u_arbiter.prs_data[446]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1385.81 1382.73    3.08 (MET)
+   worst slack min 8.39   (FF)
+   hold buffers 10359, 813.8 um2 (10.74% of cell area)
+
+The hold-buffer check splits the top's padding into 444 cells on scan links (0.45%) and 9,900 on functional paths (10.27%), so at the top it is the functional paths, not the chains, that carry it.
+Over the block the share is 9.80% and passes.
+The placed top holds 60,643 standard cells: 10,359 hold buffers, 29,382 repeaters, 469 clock tree cells, 483 scan enable tree cells and 19,950 others.
+
+.. image:: ../doc/images/rcl_top_route.png
+   :width: 640
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``r10_top_repairs``
+     - ``r13_top_gather``
+   * - Setup SS, extracted, after the repair rounds (ps)
+     - −145.2 (gather)
+     - \+3.1 (gather)
+   * - TNS SS (ns)
+     - −41.8
+     - 0
+   * - Hold FF (ps)
+     - \+6.4
+     - \+8.4
+   * - Top cells, hold buffers of the top
+     - 62,700, 10.28%
+     - 60,643, 10.74%
+   * - Router violations
+     - 0
+     - 0
+
 What was not run
 ----------------
 
-No whole sign-off was run on any layout of this change.
+No whole sign-off was run on this layout, and the slack above is the flow's.
+Sign-off's slack group was started on it at the end of the session, with its result below if it finished.
+Flat timing, the clock targets, the skew schedule and the netlist simulations were not run on it, and the static drop with the new M7 pair over the register file was not measured.
+No clock offset was scheduled on the parser register or the grant paths, since setup closed without one.
