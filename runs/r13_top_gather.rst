@@ -137,7 +137,24 @@ The placed top holds 60,643 standard cells: 10,359 hold buffers, 29,382 repeater
 What was not run
 ----------------
 
-No whole sign-off was run on this layout, and the slack above is the flow's.
-Sign-off's slack group was started on it at the end of the session, with its result below if it finished.
-Flat timing, the clock targets, the skew schedule and the netlist simulations were not run on it, and the static drop with the new M7 pair over the register file was not measured.
+Sign-off's slack group alone (``signoff run signoff/rcl_top.toml --only slack``) passed every item on this layout but the stale pending row for the old miss, which is now removed.
+
+.. code-block:: text
+
+   FAIL  slack        36 of 37 items passed, 299 s
+           fail pending/*: nothing fails under the pending row rcl_top:slack: remove the row
+   figures: period_ns=1 setup_slack_ns=0.003458 hold_slack_ns=0.008822
+
+Flat timing (``make flat_timing``) passes in the functional mode and still fails in the shift mode at the partitions' scan inputs.
+
+.. code-block:: text
+
+   flat_timing rcl_top func ss setup: WNS +3.5 ps, TNS 0.0 ps, 0 failing endpoints, worst u_port0/u_merge.out_data[446]$_SDFF_PP0_/QN to u_arbiter.prs_data[446]$_DFF_P_/D: pass
+   flat_timing rcl_top func ff hold: WNS +4.0 ps, TNS 0.0 ps, 0 failing endpoints, worst u_port0/u_rx_fifo.g_word[53].word_q[3]$_DFF_P_/QN to u_port0/u_rx_fifo.g_word[51].word_q[101]$_DFF_P_/SI: pass
+   flat_timing rcl_top shift ss hold: WNS -206.0 ps, TNS -39660.7 ps, 1107 failing endpoints, worst scan_in[31] to u_port3/u_rx_fifo.rd_select[92]$_DFF_P_/SI: FAIL
+   flat_timing rcl_top shift ff hold: WNS -154.4 ps, TNS -75222.4 ps, 1110 failing endpoints, worst scan_in[31] to u_port3/u_rx_fifo.rd_select[92]$_DFF_P_/SI: FAIL
+
+The router's placement and supply checks (``make top_checks``) pass.
+No whole sign-off was run on this layout.
+The clock targets, the skew schedule and the netlist simulations were not run on it, and the static drop with the new M7 pair over the register file was not measured.
 No clock offset was scheduled on the parser register or the grant paths, since setup closed without one.
