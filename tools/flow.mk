@@ -105,7 +105,7 @@ PORT_VIEW = FLOW_ODB=$(PORT_RESULTS)/3_6_place_repair_timing.odb FLOW_SDC=$(PORT
 # the level's stages start again when the content of a netlist, constraint or
 # layout script changes
 TOP_PORT_VIEWS = $(addprefix $(PORT_ROUTED_VIEWS)/,rcl_port.lef rcl_port_ss.lib rcl_port_tt.lib rcl_port_ff.lib)
-$(eval $(call content_stamp,flow-rcl_top,$(TOP_NETLIST) $(TOP_SDC) constraints/rcl_top.shift.sdc $(wildcard flow/rcl_top/* flow/common/*) tools/flow.mk tools/rcl_top_buses.tcl $(TOP_PORT_VIEWS)))
+$(eval $(call content_stamp,flow-rcl_top,$(TOP_NETLIST) $(TOP_SDC) constraints/rcl_top.shift.sdc $(wildcard flow/rcl_top/* flow/common/*) tools/flow.mk tools/rcl_top_buses.tcl tools/rcl_top_repair.tcl $(TOP_PORT_VIEWS)))
 $(BUILD_DIR)/stamps/flow-rcl_top.sha: $(TOP_NETLIST) port_routed_abstract
 $(TOP_RESULTS)/1_2_yosys.v: $(BUILD_DIR)/stamps/flow-rcl_top.sha
 	mkdir -p $(@D)
