@@ -51,6 +51,7 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/rcl_top/repair_bus.tcl
 
 # clock tree
 export TOP_BUS_HOOK = $(PROJECT_DIR)/tools/rcl_top_buses.tcl
+export TOP_REPAIR_HOOK = $(PROJECT_DIR)/tools/rcl_top_repair.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/rcl_top/cts.tcl
 export CTS_ARGS = -keep_tree
 export CLOCK_TREE_ARGS = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \

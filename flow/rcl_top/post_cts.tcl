@@ -31,13 +31,11 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filte
   utl::info FLW 174 [format "%s: arrival %.1f ps, %.1f ps before the registers' mean" [get_full_name $pin] $arrival [expr {$mean - $arrival}]]
 }
 
-# setup at the slow corner, hold at the fast one
+# setup at the slow corner
+# Hold waits for the global routes. The taps are balanced again there, which
+# moves the port budgets' reference register, and padding made before that
+# left 40 to 60 ps of excess hold slack on the return and bus inputs.
 repair_timing_helper -setup
-# The delay cells, which the platform bars, pad hold here and are barred
-# again afterwards, so that no later repair takes them for repeaters.
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R *HB*xp67_ASAP7_75t_L}]
-repair_timing_helper -hold -max_buffer_percent 20
-set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R *HB*xp67_ASAP7_75t_L}]
 
 # scan enable tree
 # The case on scan_en hides the slews of its tree from every repair, so its

@@ -27,7 +27,8 @@ estimate_parasitics -global_routing
 # again afterwards, so that no later repair takes them for repeaters.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R *HB*xp67_ASAP7_75t_L}]
 repair_timing_helper -setup
-repair_timing_helper -hold -max_buffer_percent 20
+source $::env(TOP_REPAIR_HOOK)
+repair_timing_helper -hold -max_buffer_percent 20 {*}$::hold_repair_args
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R *HB*xp67_ASAP7_75t_L}]
 
 # scan enable tree with the case lifted

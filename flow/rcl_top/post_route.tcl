@@ -11,5 +11,5 @@ foreach port [get_ports -quiet $::env(TOP_UNBUFFERED_PORTS)] {
 # setup, hold and slew on the extracted routes
 # The routed top misses setup on the gather by about 130 ps and one repeater
 # input by 9 ps of slew, which the repairs on the global routes did not see.
-repair_routed_timing -rounds $::env(TOP_ECO_ROUNDS) -hold_margin 5 \
-  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+source $::env(TOP_REPAIR_HOOK)
+repair_extracted $::env(TOP_ECO_ROUNDS) 5 $::env(PLATFORM_DIR)/rcx_patterns.rules
