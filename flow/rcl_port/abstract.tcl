@@ -3,6 +3,10 @@ foreach lib $::env(FLOW_LIBS) {
 }
 read_db $::env(FLOW_ODB)
 read_sdc $::env(FLOW_SDC)
+
+# The functional constraints cut the scan inputs for hold. The views keep
+# those hold arcs, so that the top's shift mode times and pads them.
+unset_path_exceptions -hold -from [get_ports scan_in*]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
 
