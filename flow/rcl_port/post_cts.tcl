@@ -2,6 +2,10 @@
 source $::env(FLOW_DIR)/common/modes.tcl
 estimate_parasitics -placement
 
+# scan chains by clock leaf, before any hold padding
+source $::env(FLOW_DIR)/common/scan_reorder.tcl
+estimate_parasitics -placement
+
 # setup at the slow corner
 repair_timing_helper -setup
 
