@@ -23,8 +23,10 @@ source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
 
 # scan chains
+# The tester changes its inputs 1 ns to 4 ns after the scan clock edge, as
+# at the top.
 set_input_delay {*}$scan -max 4000 [get_ports {scan_in* scan_en}]
-set_input_delay {*}$scan -min 0 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$scan -min 1000 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$scan -max 4000 [get_ports scan_out*]
 set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 
@@ -34,7 +36,7 @@ set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 set functional_inputs [get_ports {mac_* bc_* grant core_rst_n rx_rst_n}]
 set functional_outputs [get_ports {win_free stg_push out_data* out_meta* rx_drop rx_in_reset}]
 set_input_delay {*}$scan -max 4000 $functional_inputs
-set_input_delay {*}$scan -min 0 $functional_inputs
+set_input_delay {*}$scan -min 1000 $functional_inputs
 set_output_delay {*}$scan -max 4000 $functional_outputs
 set_output_delay {*}$scan -min 0 $functional_outputs
 

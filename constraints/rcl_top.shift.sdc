@@ -28,8 +28,12 @@ source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
 
 # scan chains
+# The tester changes its inputs 1 ns to 4 ns after the scan clock edge. The
+# mean arrival of the scan clock differs by about 110 ps between the top alone
+# and the flat block, where the partitions' receive registers outnumber the
+# rest, so a window that opens at the edge would pad hold for either one.
 set_input_delay {*}$scan -max 4000 [get_ports {scan_in* scan_en}]
-set_input_delay {*}$scan -min 0 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$scan -min 1000 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$scan -max 4000 [get_ports scan_out*]
 set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 
@@ -39,7 +43,7 @@ set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 set functional_inputs [get_ports {mac* ret_valid ret_data* ret_meta* prs_credit apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* tm_in_* core_rst_n apb_rst_n rx_rst_n_*}]
 set functional_outputs [get_ports {ret_ready prs_valid prs_data* prs_meta* prs_block_reset apb_prdata* apb_pready apb_pslverr tm_out_*}]
 set_input_delay {*}$scan -max 4000 $functional_inputs
-set_input_delay {*}$scan -min 0 $functional_inputs
+set_input_delay {*}$scan -min 1000 $functional_inputs
 set_output_delay {*}$scan -max 4000 $functional_outputs
 set_output_delay {*}$scan -min 0 $functional_outputs
 

@@ -452,6 +452,8 @@ Scan
      - Chain outputs, numbered as ``scan_in``.
 
 In shift mode ``scan_en`` is 1 and the tester drives the same 100 MHz scan clock on every clock port.
+The tester changes ``scan_in`` and every other input 1 ns to 4 ns after the scan clock edge, and ``scan_out`` is valid 4 ns after the edge and held until the next edge.
+Both times count from the mean arrival of the scan clock at the registers.
 The SRAMs are not on chains, and their chip enables are held off while ``scan_en`` is 1.
 
 Partition ``rcl_port``
