@@ -469,7 +469,7 @@ Power grid
      - 0.36 from the memory's edge
    * - M6
      - straps over everything, joined to the partitions' M5 pins
-     - 0.288
+     - 0.544
      - 0.256
      - 21.6
      - 3.024
@@ -477,12 +477,21 @@ Power grid
      - straps and supply pins
      - 0.544
      - 0.416
-     - 43.2
+     - 21.6
      - 10.08
+   * - M7 over the register file
+     - one more pair of supply pins, centred over the macro
+     - 0.544
+     - 0.416
+     -
+     - macro centre
 
 The M5 straps stop at each partition, which owns M5 below its outline.
 The vias between M6 and M7 use a cut pitch of 0.08, because the default arrays set the cuts 34 nm apart against the 45 nm spacing rule.
 The top's share of the drop limit is 2%.
+Every point of the top lies within 10.8 um of an M7 pair, and the M6 straps are as wide as the width table allows.
+With M6 straps of 0.288 um and M7 pairs every 43.2 um the static drop reached 2.54% (run ``r13_top_gather``), most of it where M6 carried the current of the middle of the band sideways to the nearest pair.
+The register file draws the most current of any spot, and without its own pair the drop there is 2.7% even on the denser grid.
 
 Clock tree
 ~~~~~~~~~~

@@ -20,12 +20,12 @@ set m5_width 0.12
 set m5_spacing 0.168
 set m5_pitch 10.8
 set m5_offset 5.184
-set m6_width 0.288
+set m6_width 0.544
 set m6_spacing 0.256
 set m6_pitch 21.6
 set m6_offset 3.024
 set m7_width 0.544
 set m7_spacing 0.416
-set m7_pitch 43.2
+set m7_pitch 21.6
 set m7_offset 10.08
 

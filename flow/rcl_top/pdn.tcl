@@ -17,13 +17,15 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 
 # M6 over everything, M7 as the block's supply pins
+# Both are denser than in the first grid, whose M6 straps carried the current
+# up to 21 um sideways to an M7 pair and dropped 2.5% in the middle of the band.
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 
 # M7 pair over the register file
-# The register file lies 8 to 12 um from the nearest M7 pair, and its 7 mW
-# reached it along two M6 straps, which gave most of its static drop. One more
-# pair of supply pins is therefore centred over it.
+# The register file draws 7 mW in the analysis, which is the most current of
+# any spot in the top. Without a pair of supply pins centred over it the drop
+# there is 2.7%.
 set core_x0 [expr {[[[ord::get_db_block] getCoreArea] xMin] / 1000.0}]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
