@@ -5,6 +5,8 @@ export TMPDIR := /tmp
 BUILD_DIR := build
 SIGNOFF ?= signoff
 SIGNOFF_THREADS ?= 4
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS ?=
 LEVELS := rcl_port rcl_top
 
 # content stamps
@@ -72,8 +74,8 @@ ci: ci-bench ci-flow ci-equivalence ci-early ci-floorplan ci-logic
 # and the project's own target checks, all of them run before the verdict
 signoff: top_final
 	status=0; \
-	$(SIGNOFF) run signoff/rcl_port.toml -j $(SIGNOFF_THREADS) || status=1; \
-	$(SIGNOFF) run signoff/rcl_top.toml -j $(SIGNOFF_THREADS) || status=1; \
+	$(SIGNOFF) run signoff/rcl_port.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/rcl_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k targets targets_port scan_shift_sim four_state_reset_sim || status=1; \
 	exit $$status
 
