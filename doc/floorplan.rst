@@ -479,12 +479,6 @@ Power grid
      - 0.416
      - 21.6
      - 10.08
-   * - M6 along the north edge
-     - one more pair just inside the core's north edge, over the top rows of the bank channels
-     - 0.544
-     - 0.256
-     -
-     - 0.5 below the core's edge
    * - M7 over the register file
      - one more pair of supply pins, centred over the macro
      - 0.544
@@ -498,7 +492,6 @@ The top's share of the drop limit is 2%.
 Every point of the top lies within 10.8 um of an M7 pair, and the M6 straps are as wide as the width table allows.
 With M6 straps of 0.288 um and M7 pairs every 43.2 um the static drop reached 2.54% (run ``r13_top_gather``), most of it where M6 carried the current of the middle of the band sideways to the nearest pair.
 The register file draws the most current of any spot, and without its own pair the drop there is 2.7% even on the denser grid.
-The top rows of the bank channels lie up to 9 um above the last regular M6 pair, and on the routed top of run ``r15_closure`` the drop at a clock buffer there reached 3.1% in the router's analysis until the pair along the north edge was added (1.4%).
 
 Clock tree
 ~~~~~~~~~~

@@ -22,15 +22,6 @@ add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch 
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 
-# M6 pair along the north edge
-# The top rows of the bank channels lie up to 9 um above the last regular M6
-# pair and drew their current up the thin M5 straps, which dropped 21 mV at a
-# clock buffer there. One more pair runs just inside the core's north edge.
-set core [[ord::get_db_block] getCoreArea]
-set core_height [expr {([$core yMax] - [$core yMin]) / 1000.0}]
-set offset [expr {0.064 * floor(($core_height - 2 * $m6_width - $m6_spacing - 0.5) / 0.064)}]
-add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $offset -number_of_straps 1
-
 # M7 pair over the register file
 # The register file draws 7 mW in the analysis, which is the most current of
 # any spot in the top. Without a pair of supply pins centred over it the drop
