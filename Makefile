@@ -28,7 +28,7 @@ include tools/gatesim.mk
 include tools/targets.mk
 include model/model.mk
 
-.PHONY: all place early bench ci ci-bench ci-flow ci-equivalence ci-early ci-floorplan ci-logic signoff lock clean
+.PHONY: all place early bench ci ci-bench ci-flow ci-equivalence ci-early ci-floorplan ci-logic signoff lock ir_map clean
 
 all: place
 
@@ -78,6 +78,12 @@ signoff: top_final
 	$(SIGNOFF) run signoff/rcl_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k targets targets_port scan_shift_sim four_state_reset_sim || status=1; \
 	exit $$status
+
+# map of the top's static drop on VDD from its last whole sign-off, against
+# the top's 2% share of the limit
+ir_map:
+	python3 flow/rcl_top/ir_map.py --voltages $(BUILD_DIR)/signoff/rcl_top/ir/VDD.voltage.csv --supply 0.7 --limit 2 \
+	  --def $(TOP_RESULTS)/6_final.def --lef $(MACRO_LEFS) $(PORT_ROUTED_VIEWS)/rcl_port.lef --out $(TOP_WORK)/rcl_top_ir.png
 
 clean:
 	rm -rf $(BUILD_DIR)/*
