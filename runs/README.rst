@@ -159,3 +159,33 @@ The record of each run is in the file of the same name.
      - 0 at routing
      - 7,578 own
      - 60,643
+   * - ``r14_top_hold``
+     - rcl_top
+     - GDS, hold repaired once on the global routes (trial); IR variants analysed on ``r13_top_gather``
+     - −1.1
+     - −1.1
+     - \+5.6 (FF)
+     - see record
+     - 0 at routing
+     - 7,547 own
+     - not counted
+   * - ``r15_closure``
+     - rcl_port
+     - whole sign-off from a clean clone: SIGNOFF PASS
+     - \+78.9
+     - 0
+     - \+6.3 (FF)
+     - n/a
+     - 0
+     - 11,757 (65.6%)
+     - 51,909
+   * - ``r15_closure``
+     - rcl_top
+     - GDS (build ``r15``), sign-off's layout groups; whole sign-off of build ``r18``: FAIL on ir, slack, goals
+     - \+1.0 in the flow's report, met in sign-off (``r18``: −57.3)
+     - 0
+     - −0.85 (FF, sign-off)
+     - 148,711 tracks against half of each layer (``r18``)
+     - 0 at routing, DRC clean (``r18``)
+     - 7,707 own
+     - 59,163

@@ -1,31 +1,31 @@
 name,figure,value
 rcl_port,bench_credit_to_chunk_cycles,5
 rcl_port,bench_parser_slot_pct,100
-rcl_port,cell_area_um2,12655.7
+rcl_port,cell_area_um2,11757.4
 rcl_port,core_area_um2,17932
 rcl_port,die_area_um2,18302
 rcl_port,excepted_endpoints,662
 rcl_port,exceptions,16
-rcl_port,hold_slack_ns,0.0034
+rcl_port,hold_slack_ns,0.006337
 rcl_port,max_delays_ns,1
 rcl_port,period_ns,1
-rcl_port,power_mw,6.97489
-rcl_port,setup_slack_ns,0.079446
+rcl_port,power_mw,6.99392
+rcl_port,setup_slack_ns,0.078855
 rcl_port,synth_cells,39628
 rcl_port,timed_endpoints,92152
-rcl_port,wire_length_um,479168
+rcl_port,wire_length_um,543857
 rcl_top,bench_credit_to_chunk_cycles,5
 rcl_top,bench_parser_slot_pct,100
-rcl_top,cell_area_um2,7931.64
+rcl_top,cell_area_um2,7771.85
 rcl_top,core_area_um2,290032
 rcl_top,die_area_um2,292090
-rcl_top,excepted_endpoints,2784
-rcl_top,exceptions,20
-rcl_top,hold_slack_ns,0.007481
-rcl_top,max_delays_ns,11
+rcl_top,excepted_endpoints,2800
+rcl_top,exceptions,21
+rcl_top,hold_slack_ns,0.00364
+rcl_top,max_delays_ns,11.65
 rcl_top,period_ns,1
-rcl_top,power_mw,170.39
-rcl_top,setup_slack_ns,-0.127817
+rcl_top,power_mw,169.83
+rcl_top,setup_slack_ns,-0.05732
 rcl_top,synth_cells,23124
 rcl_top,timed_endpoints,45146
-rcl_top,wire_length_um,2.73601e+06
+rcl_top,wire_length_um,2.78208e+06
