@@ -133,6 +133,7 @@
    "tb/rcl_ref_model.sv",
    "tb/rcl_scoreboard.sv",
    "tb/rcl_parser_model.sv",
+   "tb/rcl_parser_checker.sv",
    "tb/rcl_mac_driver.sv",
    "tb/rcl_ret_driver.sv",
    "tb/rcl_apb_master.sv",

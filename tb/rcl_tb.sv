@@ -255,6 +255,16 @@ module rcl_tb;
     .prs_credit(prs_credit)
   );
 
+  rcl_parser_checker u_prs_check (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .prs_valid(prs_valid),
+    .prs_data(prs_data),
+    .prs_meta(prs_meta),
+    .prs_credit(prs_credit),
+    .prs_block_reset(prs_block_reset)
+  );
+
   rcl_tm_checker u_tm (
     .clk(core_clk),
     .rst_n(core_rst_n),
