@@ -11,15 +11,20 @@ module rcl_parser_checker (
   localparam int PORTS = 8;
   localparam int MAX_CREDITS = 511;
 
+  // a credit counts toward the grant in the cycle after it is returned, and its chunk needs four
+  // more cycles to reach the pins
+  localparam int CREDIT_TO_CHUNK = 5;
+
   // core_rst_n at the last three rising edges, newest in bit 0
   logic [2:0] reset_history = '0;
 
   int held = 0;
+  int outstanding = 0;
+  bit [CREDIT_TO_CHUNK-1:0] credit_delay = '0;
   bit open[PORTS];
   bit open_looped[PORTS];
   longint cycle = 0;
-  longint chunks = 0;
-  longint frames = 0;
+  int reset_cycles = 0;
 
   // a broken stream for the bad case: one transfer, or one credit, at or after a given cycle
   string corrupt_kind = "";
@@ -108,34 +113,44 @@ module rcl_parser_checker (
       if (in_reset && valid)
         fail("chunk while the core domain is in reset");
 
-      // metadata outside a transfer
+      // outside a transfer
       if (!valid && meta !== '0)
         fail($sformatf("prs_meta %h while prs_valid is 0", meta));
 
+      // the first two cycles of prs_block_reset may still carry the bytes of a chunk cut off by the reset
+      reset_cycles = in_reset ? reset_cycles + 1 : 0;
+      if (!valid && data !== '0 && !(in_reset && reset_cycles <= 2))
+        fail($sformatf("prs_data not 0 while prs_valid is 0, %0d cycles into reset", reset_cycles));
+
       // credits
+      if (credit_delay[CREDIT_TO_CHUNK-1])
+        held++;
       if (valid) begin
         if (held == 0)
-          fail("chunk without a credit");
+          fail($sformatf("chunk without a credit returned %0d or more cycles before", CREDIT_TO_CHUNK));
         else
           held--;
+        outstanding--;
       end
+      credit_delay = {credit_delay[CREDIT_TO_CHUNK-2:0], credit && !in_reset};
       if (credit && !in_reset) begin
-        held++;
-        if (held > MAX_CREDITS)
-          fail($sformatf("the parser has returned %0d credits, more than %0d", held, MAX_CREDITS));
+        outstanding++;
+        if (outstanding > MAX_CREDITS)
+          fail($sformatf("the parser has returned %0d credits, more than %0d", outstanding, MAX_CREDITS));
       end
-      if (in_reset)
+      if (in_reset) begin
         held = 0;
+        outstanding = 0;
+        credit_delay = '0;
+      end
 
       if (valid) begin
-        chunks++;
-
         // fields
         if (meta[63:50] != '0)
           fail($sformatf("reserved prs_meta bits %h are not 0", meta[63:50]));
         if (bytes > 64)
           fail($sformatf("port %0d: chunk of %0d bytes", port, bytes));
-        if (bytes == 0 && !(last && error))
+        if (bytes == 0 && !(last && error && !start))
           fail($sformatf("port %0d: chunk of 0 bytes that is not a closing error chunk", port));
         for (int i = 0; i < 64; i++)
           if (i >= bytes && data[8*i +: 8] != 8'h00) begin
@@ -159,7 +174,6 @@ module rcl_parser_checker (
                            looped ? "looped" : "line", open_looped[port] ? "looped" : "line"));
           open[port] = 1;
           open_looped[port] = looped;
-          frames++;
         end else if (!open[port]) begin
           fail($sformatf("port %0d: chunk without start outside a frame", port));
         end else if (looped != open_looped[port]) begin
