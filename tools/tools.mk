@@ -73,6 +73,7 @@ $(foreach level,rcl_port rcl_top,$(eval $(call eqcheck_rule,$(level))))
 # The clock gate wrapper instantiates a kit cell, which takes the kit's model.
 SEED ?= 1
 SIM_ARGS ?= +test=workload
+SIM_THREADS ?= 1
 sim_cells := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 sim_files = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 sim_top = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
@@ -80,7 +81,8 @@ sim_top = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json")
 sim:
 	mkdir -p $(BUILD_DIR)/sim
 	cd $(BUILD_DIR)/sim && $(POPPY) sim $(addprefix $(CURDIR)/,$(sim_files)) \
-	  $(addprefix $(CURDIR)/,$(wildcard models/*.sv)) $(sim_cells) --top $(sim_top) --seed $(SEED) $(SIM_ARGS)
+	  $(addprefix $(CURDIR)/,$(wildcard models/*.sv)) $(sim_cells) --top $(sim_top) --seed $(SEED) \
+	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(SIM_ARGS)
 
 # tool-neutral names for the rest of the project
 .PHONY: equivalence-rcl_port equivalence-rcl_top
