@@ -28,7 +28,7 @@ include tools/gatesim.mk
 include tools/targets.mk
 include model/model.mk
 
-.PHONY: all place early bench ci ci-bench ci-flow ci-equivalence ci-early ci-floorplan ci-logic signoff lock ir_map clean
+.PHONY: all place early bench parser_check_bad ci ci-bench ci-flow ci-equivalence ci-early ci-floorplan ci-logic signoff lock ir_map clean
 
 all: place
 
@@ -40,6 +40,29 @@ lock:
 # sign-off groups run in CI, one output folder a level
 bench:
 	$(SIGNOFF) run signoff/rcl_top.toml --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/bench_rcl_top
+
+# the parser checker on broken streams: each line of the case is one short run
+# of the bench that must fail in the checker
+PARSER_BAD_RUNS := tests/cases/parser_stream_bad/runs.txt
+
+parser_check_bad:
+	rm -rf $(BUILD_DIR)/parser_check_bad
+	mkdir -p $(BUILD_DIR)/parser_check_bad
+	status=0; count=0; \
+	while read -r args; do \
+	  [ -n "$$args" ] || continue; \
+	  count=$$((count + 1)); \
+	  log=$(BUILD_DIR)/parser_check_bad/run$$count.log; \
+	  if $(MAKE) --no-print-directory sim SIM_ARGS="$$args" < /dev/null > $$log 2>&1; then \
+	    echo "FAIL $$args: the run passed"; status=1; \
+	  elif ! grep -q 'ERROR parser checker' $$log || ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "FAIL $$args: the run did not fail in the parser checker"; status=1; \
+	  else \
+	    echo "PASS $$args:$$(grep -m1 'ERROR parser checker' $$log | sed 's/.*ERROR//')"; \
+	  fi; \
+	done < $(PARSER_BAD_RUNS); \
+	[ $$count -gt 0 ] || { echo "FAIL no runs in $(PARSER_BAD_RUNS)"; status=1; }; \
+	exit $$status
 
 ci-bench:
 	rm -rf $(BUILD_DIR)/signoff/ci_rcl_port $(BUILD_DIR)/signoff/ci_rcl_top
