@@ -229,6 +229,7 @@ Parser interface
 ----------------
 
 In ``core_clk``.
+Every output of this interface is driven from a register.
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +245,7 @@ In ``core_clk``.
    * - ``prs_data``
      - 512
      - out
-     - Chunk bytes.
+     - Chunk bytes. Zero when ``prs_valid`` is 0, except in the first two cycles in which ``prs_block_reset`` is 1, where it may still hold the bytes of a chunk that the reset cut off.
    * - ``prs_meta``
      - 64
      - out
@@ -252,7 +253,7 @@ In ``core_clk``.
    * - ``prs_credit``
      - 1
      - in
-     - One credit, that is one free chunk place in the parser, is returned in each cycle in which it is 1.
+     - One credit, that is one free chunk place in the parser, is returned in each cycle in which it is 1. It is ignored in a cycle in which ``prs_block_reset`` is 1.
    * - ``prs_block_reset``
      - 1
      - out
@@ -266,28 +267,28 @@ In ``core_clk``.
      - Description
    * - 2:0
      - ``port``
-     - Ingress port of the frame (for a looped frame, its source port).
+     - Ingress port of the frame (for a looped frame, its source port), on every chunk.
    * - 3
      - ``start``
-     - First chunk of a frame.
+     - First chunk of a frame. A frame of one chunk has ``start`` and ``end`` on it.
    * - 4
      - ``end``
      - Last chunk of a frame.
    * - 5
      - ``error``
-     - On the last chunk: the frame is bad (MAC error, cut by a full FIFO, closed by a reset or by an early start).
+     - On the last chunk: the frame is bad (MAC error, cut by a full FIFO, closed by a reset or by an early start). 0 on every other chunk.
    * - 6
      - ``looped``
-     - The frame came from the return stream.
+     - The frame came from the return stream. Set on every chunk of a looped frame.
    * - 13:7
      - ``bytes``
-     - Bytes in the chunk, 0 to 64. Only a closing error chunk carries 0.
+     - Bytes in the chunk, 0 to 64. Every chunk but the last of a frame carries 64. Only a closing error chunk carries 0, and it never has ``start``.
    * - 15:14
      - ``passes``
-     - Looped frames, on the first chunk: ``passes`` of the return stream plus one.
+     - Looped frames, on the first chunk: ``passes`` of the return stream plus one (1 to 3).
    * - 25:16
      - ``offset``
-     - Looped frames, on the first chunk: ``offset`` of the return stream plus ``strip``.
+     - Looped frames, on the first chunk: ``offset`` of the return stream plus ``strip``, modulo 1,024.
    * - 49:26
      - ``arrival``
      - Looped frames, on the first chunk: ``arrival`` of the return stream.
@@ -297,18 +298,32 @@ In ``core_clk``.
 
 Fields 15:14 to 49:26 are 0 on line frames and on chunks without ``start``.
 A looped frame reaches the parser as its stored bytes from byte ``strip`` on, so it carries ``length - strip`` bytes, packed from byte 0 of its first chunk.
+A line frame that is closed early, by a full receive FIFO, by a receive reset or by a start word inside it, ends with a chunk that has ``end`` and ``error`` set and holds the words of the frame that had not yet filled a chunk (0 to 48 bytes).
+That chunk carries 0 bytes when the frame was cut at a chunk boundary.
 
-The block sends a chunk only while it holds a credit, and each chunk uses one.
-The credit count starts at 0 when the core domain leaves reset, and never exceeds 511.
-While ``prs_block_reset`` is 1 the parser drops its open frames and cancels the credits that it has returned; after it falls, it returns one credit for each free chunk place.
-A credit returned while the block holds no other credit and has a chunk staged brings that chunk to the parser pins within 6 ``core_clk`` cycles. In this design it takes 5 cycles when the chunk entered staging two or more cycles before the credit, and 6 when it entered in the cycle before.
+Credits
+~~~~~~~
 
-Ordering rules:
+The block counts one credit in each cycle in which ``prs_credit`` is 1 and ``prs_block_reset`` is 0, and every chunk that it sends uses one.
+A credit is registered and counts toward the grant in the next cycle, so the chunk that it pays for reaches the pins 5 cycles after the cycle in which ``prs_credit`` was 1, at the earliest.
+The count is 0 when the core domain leaves reset, and the first cycle in which ``prs_block_reset`` is 0 already counts a credit.
+The parser must never have more than 511 credits outstanding.
+The count is 9 bits wide, and a credit that would raise it to 512 sets it to 0, so the credits held are lost.
 
-* The chunks of one frame reach the parser in order, with no chunk of another frame of the same port between them.
+While ``prs_block_reset`` is 1, ``prs_valid`` is 0, and the parser drops its open frames and cancels the credits that it has returned.
+After it falls, the parser returns one credit for each free chunk place.
+Chunks can still be sent in the cycles between the fall of ``core_rst_n`` and the rise of ``prs_block_reset``, and the frame that they belong to is dropped by the parser.
+
+A credit returned while the block holds no other credit and has a chunk staged brings that chunk to the parser pins 5 cycles later when the chunk entered staging two or more cycles before the credit, and 6 cycles later when it entered in the cycle before.
+Cycles are counted from the cycle in which ``prs_credit`` is 1 to the cycle in which ``prs_valid`` is 1.
+
+Order
+~~~~~
+
+* The chunks of one frame reach the parser in order, with no chunk of another frame of the same port between them. A frame that has started is sent to its end, whatever arrives for the port in the meantime.
 * Frames of one port leave in the order in which they became ready: line frames in MAC order, looped frames in the order in which they were stored.
-* At a frame boundary a port sends a waiting line frame before a waiting looped frame.
-* Chunks of different ports interleave freely; among ports that have staged chunks the parser slots go round-robin.
+* At a frame boundary a port sends a waiting line frame before a waiting looped frame. A line frame is waiting from the cycle in which its first word is visible on the ``core_clk`` side of the receive FIFO. A looped frame is sent only when no line word is on its way, which means that the FIFO holds no word visible in ``core_clk`` and the gearbox holds no part of a chunk. The order between a looped frame and a line frame whose first word is still crossing into ``core_clk`` is therefore free.
+* Chunks of different ports interleave freely. The arbiter grants one port a cycle while it holds a credit, round-robin among the ports with staged chunks. It takes the lowest such port above the port granted last, else the lowest such port, and after a reset it starts from port 0. A chunk can be granted 3 cycles after it enters staging, at the earliest. While a credit is returned in every cycle, every port that keeps a chunk staged gets at least one slot in eight.
 
 Traffic manager bus
 -------------------
