@@ -36,6 +36,9 @@ Structure
    * - ``rcl_parser_model``
      - ``tb/rcl_parser_model.sv``
      - The parser's buffer of 16 chunk places, its credits and its reset rule.
+   * - ``rcl_parser_checker``
+     - ``tb/rcl_parser_checker.sv``
+     - The parser interface's own rules at the pins, written from the Shrew-RCL interface alone (section Parser interface), without the reference model.
    * - ``rcl_apb_master``
      - ``tb/rcl_apb_master.sv``
      - APB3 transfers, and the check that ``apb_pready`` stays 0 in reset.
@@ -99,7 +102,15 @@ Checks
    * - Frames of one port in order, no frame lost that must arrive, no frame arriving that cannot
      - scoreboard
    * - ``prs_meta`` is 0 while ``prs_valid`` is 0
-     - monitor
+     - monitor, parser checker
+   * - ``prs_data`` is 0 while ``prs_valid`` is 0, outside the first two cycles of ``prs_block_reset``
+     - parser checker
+   * - No chunk earlier than 5 cycles after an unused credit, no credit counted while ``prs_block_reset`` is 1, at most 511 credits outstanding
+     - parser checker
+   * - ``prs_block_reset`` exactly while the core domain is in reset, and no chunk then
+     - parser checker
+   * - Field rules of every chunk: reserved bits, byte count, padding, context fields only on a looped first chunk, ``error`` only on the last chunk, 64 bytes on every chunk but the last, frames of one port whole and of one kind
+     - parser checker
    * - No chunk without a credit, no more chunks than parser places
      - parser model
    * - ``ret_ready`` is 0 in reset, and never 0 in two cycles in a row while a chunk is offered
@@ -170,10 +181,12 @@ The bench builds with Verilator from the repository root, the kit's sequential c
      $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
      tb/rcl_bench_pkg.sv tb/rcl_ref_model.sv tb/rcl_scoreboard.sv \
      tb/rcl_apb_master.sv tb/rcl_mac_driver.sv tb/rcl_parser_model.sv \
-     tb/rcl_ret_driver.sv tb/rcl_tm_checker.sv tb/rcl_tb.sv
+     tb/rcl_parser_checker.sv tb/rcl_ret_driver.sv tb/rcl_tm_checker.sv tb/rcl_tb.sv
    build/bench/obj/Vrcl_tb +test=workload +period_ns=1
 
 ``+trace`` prints every MAC word, every parser chunk and the core reset cycles.
+``+prs_corrupt=KIND`` with ``+prs_corrupt_cycle=N`` breaks the parser checker's view of one transfer or credit at or after cycle ``N`` (``pad``, ``reserved``, ``start`` or ``credit``).
+``make parser_check_bad`` runs the cases of ``tests/cases/parser_stream_bad`` and requires each run to fail in the parser checker.
 The four-state simulator takes the same file list and plusargs.
 
 Results
