@@ -91,7 +91,7 @@ ci-logic: port_place
 	$(SIGNOFF) run signoff/rcl_port.toml --only crossings,structure -j $(SIGNOFF_THREADS) \
 	  -D def=$(PORT_RESULTS)/3_6_place_repair_timing.def --out $(BUILD_DIR)/signoff/logic_rcl_port
 
-ci: ci-bench ci-flow ci-equivalence ci-early ci-floorplan ci-logic
+ci: ci-bench parser_check_bad ci-flow ci-equivalence ci-early ci-floorplan ci-logic
 
 # every level from a clean checkout to GDS, then the whole sign-off of each
 # and the project's own target checks, all of them run before the verdict
