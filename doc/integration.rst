@@ -1,0 +1,566 @@
+Shrew-RCL integration
+=====================
+
+Shrew-RCL is handed to the chip as one hard block, ``rcl_top``, which contains its eight ``rcl_port`` partitions and nine SRAM macros.
+The chip places it once for each ingress pipeline, supplies it through its M7 supply pins, drives its ten clock pins, and meets the budgets below at the signal pins.
+Behaviour at the pins is given in the Shrew-RCL interface, and this document does not repeat it.
+
+The committed layout is build ``r15`` of run ``r15_closure``.
+Every figure below comes from that layout unless another build is named.
+The last whole sign-off of the top ran on build ``r18``, which differs from ``r15`` only by one more M6 supply pair along the north edge (run ``r15_closure``).
+The block is **not signed off**, and the items that are still open are listed at the end.
+The SRAM macros have typical-only timing and power views, so every figure that rests on them is marked as an estimate.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+     - Note
+   * - Layout (GDS)
+     - the routed top with the partitions' layouts merged in
+     - The kit has no layout of the SRAM macros (``fakeram7_256x256``, ``fakeregfile_128x64``), so their cells are empty in the GDS and must be filled when the chip is merged.
+   * - Abstract (LEF)
+     - outline, signal and supply pins, obstructions on M1 to M7
+     -
+   * - Timing views (Liberty)
+     - one per corner (SS, TT, FF) and mode (``func``, ``shift``)
+     - Arcs that touch an SRAM are estimates. Their accuracy is discussed in section Timing views.
+   * - Netlists
+     - the routed top and the routed partition, with the scan chains stitched
+     -
+   * - Parasitics (SPEF)
+     - the routed top and the routed partition
+     - extracted with nothing routed above M7
+   * - Constraints (SDC)
+     - one file for each mode
+     - the budgets of section Port budgets
+   * - Skew schedule
+     - the scheduled clock offsets of the memories, with their paths and reasons
+     -
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 809.136 x 360.990 um, 292,090 um², origin at the lower left corner
+   * - Core
+     - (0.432, 1.080) to (808.704, 359.910)
+   * - Orientation
+     - R0 only
+   * - Origin in the chip
+     - x a multiple of 0.576 um, y a multiple of 0.192 um
+   * - Layers used
+     - M1 to M7 over the whole outline, signals on M2 to M7
+   * - Layers free for the chip over the block
+     - M8 and M9
+
+Every pin lies on a routing track of its layer, with the kit's track offsets counted from the origin of the block (M3 pitch 0.036 um, M4 and M5 0.048 um, M6 and M7 0.064 um).
+When the chip's tracks start from its own origin in the same way, an origin on the grid above keeps every pin on a chip track, because 0.576 um is a whole number of M3, M5 and M7 pitches and 0.192 um of M4 and M6 pitches.
+A mirrored block would put the pins off the tracks and the MAC ports on the wrong side of the data flow, so only R0 is supported.
+
+The block uses every layer up to M7 for signals, clocks and supply, so its abstract closes M1 to M7 over the whole outline.
+Chip wires on M8 and M9 can cross it, but the parasitics and timing of the block assume nothing above M7, and the coupling of such wires is not analysed.
+
+Halo
+~~~~
+
+The rows, taps and supply straps of the block stop at its core, 0.432 um inside the west and east edges and 1.080 um inside the south and north edges, so its cells need no keep-out.
+The halo is set by the pins instead.
+Inside the block, detailed routing closed above the partitions' north edges, where 1,160 pins stand in 95 um (12 pins per um), only once a strip of 8 um without rows was kept there (Shrew-RCL floorplan, section Outline).
+The edges of the block are less dense, with at most 7.2 pins per um on the west and east M6 buses, so the chip should keep its standard cells out of an 8 um strip along every span of pins listed below.
+Chip supply straps on M7 and below should stop 0.5 um outside the outline, as the grid of the top does around each partition.
+
+Pins
+----
+
+Positions are pin centres along the edge, counted from the origin of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Span (um)
+     - Pins
+     - Ports
+   * - South
+     - M3
+     - under partition *p*, from 5.040 + 100.512 *p* to 100.512 + 100.512 *p*
+     - 1,232
+     - ``mac<p>_*``, ``rx_clk_<p>``, ``rx_rst_n_<p>``, ``scan_in[8p+7:8p]`` at the west end, ``scan_out[8p+7:8p]`` at the east end
+   * - North
+     - M5
+     - 261.756 to 396.540
+     - 578
+     - ``ret_valid``, ``ret_ready``, ``ret_meta``, ``ret_data``
+   * - North
+     - M5
+     - 398.604 and 402.540
+     - 2
+     - ``core_rst_n``, ``core_clk``
+   * - North
+     - M5 and M7 in turn
+     - 404.604 to 450.348
+     - 579
+     - ``prs_credit``, ``prs_block_reset``, ``prs_valid``, ``prs_meta``, ``prs_data``
+   * - West
+     - M6
+     - 204.048 to 274.960
+     - 513
+     - ``tm_in_valid``, ``tm_in_data``
+   * - West
+     - M4
+     - 277.020 to 358.956
+     - 92
+     - ``apb_clk``, ``apb_rst_n``, the other ``apb_*`` ports, ``scan_en``, ``scan_in[67:64]``, ``scan_out[67:64]``
+   * - East
+     - M6
+     - 204.048 to 274.960
+     - 513
+     - ``tm_out_valid``, ``tm_out_data``
+
+Every bus is in ascending bit order from west to east, or from south to north on the west and east edges.
+
+Power
+-----
+
+Supply pins
+~~~~~~~~~~~
+
+VDD and VSS are brought out as M7 straps 0.544 um wide that run the full height of the core (y = 1.071 to 359.919).
+They stand in pairs every 21.6 um, VSS west of VDD with centres 0.96 um apart, from x = 10.512 (VSS) and 11.472 (VDD) to 788.112 and 789.072.
+One more pair stands over the register file, at x = 454.992 and 455.952.
+That makes 38 pins of each supply.
+M8 straps of the chip cross them and connect by vias wherever they meet.
+The block has one supply domain at 0.7 V and no supply switches.
+
+The block draws 169.8 mW at TT in the bench workload (build ``r18``), about 243 mA, of which the eight partitions take 56 mW.
+The figure is an estimate, because the memories' power is their typical-only Liberty power plus the planning figures that the sign-off analysis adds (6.9 mW for each SRAM and 7.0 mW for the register file, against the 4 mW and 1.5 mW that the specification plans).
+
+Static drop
+~~~~~~~~~~~
+
+The specification holds the block to 3% of static drop on each rail, measured from its M7 pins with ideal supplies, and shares it as 1% inside a partition and 2% in the top.
+The drop in the chip up to the M7 pins comes on top of these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured
+     - Run
+   * - Partition, from its M5 pins
+     - 1%
+     - 0.35% on VDD, 0.33% on VSS
+     - ``r15_closure``
+   * - Top, from the M7 pins, partitions drawing no current
+     - 2%
+     - 3.54% on VDD, 3.68% on VSS, at a clock buffer in the top row of bank 2's channel
+     - ``r15_closure`` (build ``r15``)
+   * - Top, from the M7 pins, partitions drawing their 7.0 mW each
+     - 2%
+     - 3.34% on VDD, 3.39% on VSS, at the supply node of ``u_port5``
+     - ``r15_closure`` (build ``r18``)
+
+The partitions drew no current in the analysis of build ``r15``, and the cause was not found, so the committed layout has no drop figure at its partitions.
+In build ``r18`` a cell inside partition 5 can see up to 3.34% + 0.35% = 3.69% on VDD and 3.39% + 0.33% = 3.72% on VSS, if the worst spots of the two levels coincide.
+The chip should therefore allow the block up to 3.7% of the supply, not the planned 3%, until the grid of the top is mended.
+The figures of the top are estimates, since they rest on the power of the memories.
+
+Clocks
+------
+
+Every clock enters at one pin and is built inside the block down to its registers.
+Insertion delay is the arrival of the clock at the register clock pins after the clock pin of the block, on the routed layout with propagated clocks and with the pin driven by the driving cell of the constraints (``BUFx2``).
+The mean is taken over all registers of the block on that clock, of the midpoint between early and late arrival, and it is the reference from which the port budgets count.
+The memories' clock pins are left out of the three columns, since they are scheduled early on purpose.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Entry
+     - Corner
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+   * - ``core_clk``
+     - north edge, M5, x = 402.540
+     - SS
+     - 407.0
+     - 477.9
+     - 565.0
+   * -
+     -
+     - TT
+     - 311.7
+     - 362.1
+     - 430.4
+   * -
+     -
+     - FF
+     - 257.7
+     - 297.1
+     - 354.9
+   * - ``rx_clk_<p>``
+     - south edge, M3, x = 51.525 + 100.512 *p*
+     - SS
+     - 229.9
+     - 273.3
+     - 322.2
+   * -
+     -
+     - TT
+     - 171.3
+     - 202.1
+     - 238.1
+   * -
+     -
+     - FF
+     - 136.2
+     - 162.5
+     - 191.6
+   * - ``apb_clk``
+     - west edge, M4, y = 277.020
+     - SS
+     - 51.0
+     - 57.3
+     - 63.7
+   * -
+     -
+     - TT
+     - 37.4
+     - 41.8
+     - 46.4
+   * -
+     -
+     - FF
+     - 29.7
+     - 33.0
+     - 36.5
+
+The eight receive clocks agree with each other within 0.1 ps, since every partition is the same layout.
+The SS and FF figures are from the flat sessions of run ``r15_closure`` (``make clock_targets``).
+The TT figures were measured on the same layout with the same flat session at the typical corner.
+
+The ten memory clock pins are scheduled 60 ps before the band's registers and arrive at 358.9 to 442.8 ps at SS, 276.2 to 339.1 ps at TT and 230.1 to 280.8 ps at FF.
+The skew schedule lists each of them with its path and reason, and its measured offsets are 50 to 82 ps early at SS and 31 to 48 ps early at FF.
+These arrivals are estimates, because the memories' clock pin loads come from their typical-only views.
+
+To meet the port budgets, the chip tree must clock the registers on the other side of each interface at the mean arrival of that clock in the block, which is the arrival at the clock pin of the block plus the Mean column.
+The ``core_clk`` port registers of the top stand within 21.6 ps of their own mean at SS, and those of ``apb_clk`` within 0.7 ps (run ``r15_closure``, clock group of the sign-off, against its limit of 50 ps).
+
+In the shift mode the tester drives one 100 MHz scan clock on ``core_clk``, every ``rx_clk_<p>`` and ``apb_clk``, and it reaches the registers through the same trees, so each pin has the insertion delay above.
+The shift timing assumes that the scan clock reaches all ten clock pins at the same time.
+
+Port budgets
+------------
+
+Budgets count from the mean arrival of the named clock at the registers of the block (section Clocks).
+An input budget is the latest time after the clock edge at which the chip signal reaches the pin (max), and the earliest time at which it may change (min).
+An output budget is the time that the chip path from the pin needs before the next edge (max), and the hold that the chip capture needs after the edge (min).
+
+Functional mode
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Inputs
+     - Input max and min (ps)
+     - Outputs
+     - Output max and min (ps)
+   * - MAC receive, port *p*
+     - ``rx_clk_<p>``
+     - ``mac<p>_*``
+     - 1,150 and 0
+     -
+     -
+   * - Return stream
+     - ``core_clk``
+     - ``ret_valid``, ``ret_data``, ``ret_meta``
+     - 550 and 0
+     - ``ret_ready``
+     - 450 and 0
+   * - Parser
+     - ``core_clk``
+     - ``prs_credit``
+     - 450 and 0
+     - ``prs_valid``, ``prs_data``, ``prs_meta``, ``prs_block_reset``
+     - 400 and 0
+   * - Traffic manager bus
+     - ``core_clk``
+     - ``tm_in_valid``, ``tm_in_data``
+     - 500 and 0
+     - ``tm_out_valid``, ``tm_out_data``
+     - 500 and 0
+   * - APB
+     - ``apb_clk``
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - 5,000 and 0
+     - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - 5,000 and 0
+
+The reset inputs are asynchronous and have no budget against any clock.
+Inside the block each is timed from its pin to every synchronizer within 1,000 ps, with at most 650 ps up to the partition pins, and takes no hold check.
+``scan_en`` is 0 in this mode, and ``scan_in`` and ``scan_out`` are static and bounded to 1,000 ps.
+
+Shift mode
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input max and min (ps)
+     - Output max and min (ps)
+   * - ``scan_en``, ``scan_in``, and every functional input, resets included
+     - ``scan_clk``
+     - 4,000 and 1,000
+     -
+   * - ``scan_out`` and every functional output
+     - ``scan_clk``
+     -
+     - 4,000 and 0
+
+The tester holds the functional inputs steady while it shifts, and they get the scan budget so that no pin goes untimed.
+
+Resets
+------
+
+The three resets are active low and asynchronous.
+Each is synchronized into every domain that it resets through two flip-flops of that domain, on assertion and on release, so the chip needs no synchronizer of its own and no release order.
+Any of them may be low at the same time as any other, and each domain enters and leaves reset on its own edges.
+Every clock must run while a reset is low, the eight receive clocks included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it resets
+   * - ``core_rst_n``
+     - 64 ns
+     - every ``core_clk`` register, both sides of every receive FIFO, and the core side of the APB crossing
+   * - ``rx_rst_n_<p>``
+     - 8 cycles of ``rx_clk_<p>`` (20.5 ns)
+     - the receive frame state of port *p*
+   * - ``apb_rst_n``
+     - 8 cycles of ``apb_clk`` (80 ns)
+     - the APB slave in ``apb_clk``
+
+``core_rst_n`` clears the receive side of each FIFO through that port's own ``rx_clk``, so a receive clock that stops with its link must be replaced by a running clock before ``core_rst_n`` or that port's ``rx_rst_n`` is applied.
+A domain leaves reset on the third rising edge of its clock after the input rises, and no interface accepts a transfer before then.
+While the core domain is in reset ``prs_block_reset`` is 1, ``ret_ready`` is 0, ``prs_credit`` is ignored, and ``tm_out_valid`` is 0 until two cycles after it leaves reset.
+The parser credit count starts at 0, so the parser must return its credits after ``prs_block_reset`` falls.
+
+The four-state simulation of the routed netlists (build ``r18``) finds all seven control outputs and the data outputs known after reset.
+24 of the 68 ``scan_out`` bits stay unknown after reset, so the chip must not read ``scan_out`` in the functional mode.
+
+Scan
+----
+
+The block has 68 chains of muxed flip-flops, with one pair of top-level ports each.
+A chain never mixes clock trees, so it needs no lockup latch, and the chains are not joined inside the block.
+Partition *p* (``u_port<p>``, the *p*-th from the west) owns ``scan_in[8p+7:8p]`` and ``scan_out[8p+7:8p]``, and the flip-flops of the top form the four chains on bits 67 to 64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Clock pin in shift
+     - Flops per chain
+     - ``scan_out`` against ``scan_in``
+   * - ``8p`` to ``8p+5``
+     - partition *p*
+     - ``rx_clk_<p>``
+     - 2,957
+     - inverted
+   * - ``8p+6``, ``8p+7``
+     - partition *p*
+     - ``core_clk``
+     - 2,471
+     - inverted
+   * - 64 to 66
+     - top
+     - ``core_clk``
+     - 2,232
+     - same polarity
+   * - 67
+     - top
+     - ``apb_clk``
+     - 53
+     - inverted
+
+The chains hold 188,221 flops in all, and the longest takes 2,957 shift cycles, or 29.6 us at 100 MHz.
+Lengths are from the flow of build ``r15``, and polarities from the scan shift simulation, which shifted every chain of the routed netlists of build ``r18`` without a mismatch.
+The partitions are the same layout in both builds, and the chains of the top have the same lengths.
+
+``scan_en`` is 1 throughout shift and reaches every scan flop through buffer trees, and every clock gate takes it on its test enable.
+The SRAM macros are not on any chain, and their chip enables are held off while ``scan_en`` is 1.
+Capture has not been simulated.
+
+Timing views
+------------
+
+The top is timed and signed off with each partition as its Liberty view, and the chip is expected to time the block with the views of the top.
+A view folds the clock insertion delay behind its clock pin into its arcs.
+That is exact for a path that is timed with propagated clocks at both ends.
+It moves every check that ignores clock latency (the reset and static scan bounds), and every budget that counts from the mean arrival of registers that the view hides, by about the insertion delay.
+
+The partition's views were compared with flat timing at every pin of the eight partitions on the routed top.
+Both sessions ran in the router's timer on the same netlists and parasitics of build ``r15`` (run ``r15_closure``), with the functional constraints and propagated clocks, at each corner once with the partitions as their views and once flat.
+Each figure is the slack of flat timing less that of the views, at the top cell that drives or receives the partition pin, so a negative figure means that the view is optimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition pins
+     - Check
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``bc_*``, ``grant`` (into the partition, ``core_clk``)
+     - setup and hold
+     - −0.1 to +0.1
+     - −0.1 to +0.1
+     - −0.1 to +0.1
+   * - ``out_*``, ``win_free``, ``stg_push``, ``rx_drop``, ``rx_in_reset`` (out of the partition, ``core_clk``)
+     - setup
+     - 0.0 to +3.3
+     - −6.6 to +2.4
+     - −9.0 to +1.0
+   * -
+     - hold
+     - −2.1 to +3.7
+     - −1.3 to +6.6
+     - −0.9 to +6.4
+   * - ``mac_*`` (``rx_clk``)
+     - setup
+     - −299.4
+     - −219.4
+     - −176.2
+   * -
+     - hold
+     - +247.6
+     - +185.1
+     - +149.0
+   * - ``core_rst_n``, ``rx_rst_n``
+     - maximum delay
+     - +128.6 to +164.7
+     - +181.2 to +209.2
+     - +210.6 to +234.7
+   * - ``scan_in`` (functional mode)
+     - maximum delay
+     - −251.2 to −214.8
+     - −186.7 to −157.6
+     - −151.0 to −126.6
+   * - ``scan_out`` (functional mode)
+     - maximum delay
+     - +232.6 to +274.3
+     - +172.1 to +203.8
+     - +138.8 to +164.9
+
+On the ``core_clk`` paths between the top and the partitions, the views agree with flat timing within 9 ps everywhere and within 3 ps on every path with less than 50 ps of setup slack at SS.
+The MAC inputs shift by the receive clock insertion of the partition, because the top has no ``rx_clk`` register and the views count the MAC budget from the clock pin instead of the registers' mean arrival.
+The views are then optimistic for setup by 176 to 299 ps, against a flat setup slack of at least 659 ps at SS, and pessimistic for hold.
+The bounds on the resets and on ``scan_out`` are pessimistic in the views, and the bound on ``scan_in`` is optimistic in the views, by about the insertion delay of the partition.
+All three are static in the functional mode.
+
+For the whole block the same comparison gives the figures below, next to the figures of the sign-off, which times the views with a timer of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst slack (ps)
+     - Views, router's timer
+     - Flat, same timer
+     - Sign-off, views
+   * - Setup SS
+     - +0.99
+     - +1.00
+     - +2.6
+   * - Setup TT
+     - +202.5
+     - +190.8
+     - +203.2
+   * - Setup FF
+     - +257.9
+     - +249.9
+     - +258.9
+   * - Hold SS
+     - +22.0
+     - +22.0
+     - +21.5
+   * - Hold TT
+     - +13.0
+     - +13.0
+     - +12.2
+   * - Hold FF
+     - +1.4
+     - +5.1
+     - −0.85
+
+The worst setup paths at TT and FF start at ``ret_data``, and the worst hold path of the views at FF starts at ``tm_in_data``.
+Both move because the views take the ``core_clk`` budgets from the mean of the registers of the top alone, which is 18.5 ps (SS), 10.5 ps (TT) and 6.6 ps (FF) earlier than the mean over the whole block.
+The sign-off timer reads the three ``ret_data`` inputs that set its FF hold figure about 6 ps tighter than the router does (run ``r15_closure``).
+Paths through the SRAMs are estimates in every column, since their views are typical only.
+
+The views of the top for the chip have not yet been compared with flat timing.
+They fold in the insertion delays of section Clocks in the same way, which is exact for chip paths timed with propagated clocks, while a chip check that ignores clock latency will be off by about those delays.
+
+Open items
+----------
+
+These items stand in ``signoff/pending`` or in run ``r15_closure`` and affect the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - Hold at FF on three return-stream inputs in sign-off
+     - −0.85 ps (``ret_data[318]`` and two more)
+     - ``r15_closure``
+   * - Setup margin of the top
+     - +2.6 ps at SS in sign-off, while build ``r18`` missed by 57.3 ps on the broadcast into partition 0
+     - ``r15_closure``
+   * - Static drop of the top
+     - 3.54% on VDD and 3.68% on VSS against its 2% share, with the partitions drawing no current
+     - ``r15_closure``
+   * - The placement check of the sign-off stops on the routed top (a fault of the command)
+     - no verdict, while the placement and supply checks of the router pass
+     - ``r15_closure``
+   * - Die area against the locked goal
+     - 292,090.0046 um² against 292,090
+     - ``r15_closure``
+   * - Aspect of the outline
+     - 2.24:1 against about 3:1
+     - ``r08_top_route``
+   * - No whole sign-off, DRC or netlist simulation of build ``r15``
+     - those of build ``r18`` pass, apart from the setup, drop, area and placement items above
+     - ``r15_closure``
+   * - Scan capture
+     - not simulated
+     -
+   * - Views of the top for the chip against flat timing
+     - not measured
+     -
+   * - Chip wires on M8 and M9 over the block
+     - coupling not analysed
+     -
