@@ -262,6 +262,7 @@ The ``core_clk`` port registers of the top stand within 21.6 ps of their own mea
 
 In the shift mode the tester drives one 100 MHz scan clock on ``core_clk``, every ``rx_clk_<p>`` and ``apb_clk``, and it reaches the registers through the same trees, so each pin has the insertion delay above.
 The shift timing assumes that the scan clock reaches all ten clock pins at the same time.
+Its mean arrival over all 188,221 registers, from which the shift budgets count, is 323.5 ps at SS, 241.3 ps at TT and 195.5 ps at FF.
 
 Port budgets
 ------------
