@@ -27,13 +27,13 @@ Views
      - outline, signal and supply pins, obstructions on M1 to M7
      -
    * - Timing views (Liberty)
-     - one per corner (SS, TT, FF) and mode (``func``, ``shift``)
+     - one for each corner and mode (``func``, ``shift``)
      - Arcs that touch an SRAM are estimates. Their accuracy is discussed in section Timing views.
    * - Netlists
      - the routed top and the routed partition, with the scan chains stitched
      -
    * - Parasitics (SPEF)
-     - the routed top and the routed partition
+     - of the routed top and partition
      - extracted with nothing routed above M7
    * - Constraints (SDC)
      - one file for each mode
@@ -144,7 +144,7 @@ M8 straps of the chip cross them and connect by vias wherever they meet.
 The block has one supply domain at 0.7 V and no supply switches.
 
 The block draws 169.8 mW at TT in the bench workload (build ``r18``), about 243 mA, of which the eight partitions take 56 mW.
-The figure is an estimate, because the memories' power is their typical-only Liberty power plus the planning figures that the sign-off analysis adds (6.9 mW for each SRAM and 7.0 mW for the register file, against the 4 mW and 1.5 mW that the specification plans).
+The figure is an estimate, because each memory is counted at its typical-only Liberty power plus a locked planning figure, 6.9 mW for each SRAM and 7.0 mW for the register file in all, against the 4 mW and 1.5 mW that the specification plans.
 
 Static drop
 ~~~~~~~~~~~
