@@ -75,7 +75,7 @@ Halo
 
 The rows, taps and supply straps of the block stop at its core, 0.432 um inside the west and east edges and 1.080 um inside the south and north edges, so its cells need no keep-out.
 The halo is set by the pins instead.
-Inside the block, detailed routing closed above the partitions' north edges, where 1,160 pins stand in 95 um (12 pins per um), only once a strip of 8 um without rows was kept there (Shrew-RCL floorplan, section Outline).
+Inside the block, detailed routing closed above the partitions' north edges, where 1,160 pins stand in 95 um (12 pins per um), once a strip of 8 um without rows was kept there, together with a taller belt and more routing capacity held back (Shrew-RCL floorplan, section Outline).
 The edges of the block are less dense, with at most 7.2 pins per um on the west and east M6 buses, so the chip should keep its standard cells out of an 8 um strip along every span of pins listed below.
 Chip supply straps on M7 and below should stop 0.5 um outside the outline, as the grid of the top does around each partition.
 
