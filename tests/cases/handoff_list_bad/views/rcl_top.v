@@ -1,0 +1,2 @@
+module rcl_top ();
+endmodule
