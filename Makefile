@@ -26,9 +26,11 @@ include tools/tools.mk
 include tools/flow.mk
 include tools/gatesim.mk
 include tools/targets.mk
+include tools/handoff.mk
 include model/model.mk
 
-.PHONY: all place early bench ci ci-bench ci-flow ci-equivalence ci-early ci-floorplan ci-logic signoff lock ir_map clean
+.PHONY: all place early bench ci ci-bench ci-flow ci-equivalence ci-early ci-floorplan ci-logic signoff lock ir_map clean \
+  handoff handoff_views handoff_list handoff_list_bad skew_export_bad gds_cells_bad abstract_bad
 
 all: place
 
