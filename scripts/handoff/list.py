@@ -7,7 +7,7 @@ from pathlib import Path
 def read_views(path):
     """[(name, note)] from a list of one view a line, its note after the name."""
     views = []
-    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+    for line in Path(path).read_text().splitlines():
         line = line.strip()
         if not line or line.startswith("#"):
             continue
