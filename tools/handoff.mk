@@ -30,7 +30,8 @@ HANDOFF_MODEL = HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb HANDOFF_LIBS='$(HANDOFF_L
   FLOW_HOME=$(FLOW_HOME) $(LAYPNR) -exit -threads $(HANDOFF_THREADS) $(CURDIR)/flow/handoff/timing_model.tcl \
   > $(HANDOFF_WORK)/timing_model_$(1)_$(2).log 2>&1 || { tail -5 $(HANDOFF_WORK)/timing_model_$(1)_$(2).log; exit 1; }
 
-.PHONY: handoff handoff_views handoff_list handoff_list_bad skew_export_bad gds_cells_bad abstract_bad
+.PHONY: handoff handoff_views handoff_list handoff_list_bad skew_export_bad gds_cells_bad abstract_bad \
+  timing_model_bad
 
 # the routed layouts of both levels, then their views
 handoff: top_final port_routed_abstract
@@ -117,3 +118,17 @@ abstract_bad:
 	  $(LAYPNR) -exit -threads $(HANDOFF_THREADS) $(CURDIR)/flow/handoff/abstract.tcl > $(HANDOFF_WORK)/abstract_bad.log 2>&1; test $$? -eq 1
 	grep -F "abstract: supply pin VSS is missing" $(HANDOFF_WORK)/abstract_bad.log
 	rm -f $(HANDOFF_WORK)/no_ground.odb
+
+# the model must fail on a small block whose second clock reaches no register
+TIMING_MODEL_BAD := tests/cases/timing_model_bad
+timing_model_bad:
+	mkdir -p $(HANDOFF_WORK)
+	rm -f $(HANDOFF_WORK)/tiny.odb
+	HANDOFF_LEFS='$(word 1,$(ASAP7_LEFS)) $(word 2,$(ASAP7_LEFS))' HANDOFF_BAD_NETLIST=$(TIMING_MODEL_BAD)/tiny.v \
+	  HANDOFF_BAD_ODB=$(HANDOFF_WORK)/tiny.odb $(LAYPNR) -exit -threads $(HANDOFF_THREADS) $(CURDIR)/$(TIMING_MODEL_BAD)/make_db.tcl \
+	  > $(HANDOFF_WORK)/tiny_db.log 2>&1
+	HANDOFF_ODB=$(HANDOFF_WORK)/tiny.odb HANDOFF_LIBS='$(SS_LIBS)' HANDOFF_SDC=$(TIMING_MODEL_BAD)/tiny.sdc \
+	  HANDOFF_MODE=func HANDOFF_CORNER=ss HANDOFF_LIBERTY=$(HANDOFF_WORK)/tiny.lib HANDOFF_CLOCKS=$(HANDOFF_WORK)/tiny.clocks.txt \
+	  FLOW_HOME=$(FLOW_HOME) $(LAYPNR) -exit -threads $(HANDOFF_THREADS) $(CURDIR)/flow/handoff/timing_model.tcl \
+	  > $(HANDOFF_WORK)/timing_model_bad.log 2>&1; test $$? -eq 1
+	grep -F "timing model: clock rx_clk_0 has no insertion delay" $(HANDOFF_WORK)/timing_model_bad.log
