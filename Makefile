@@ -30,7 +30,7 @@ include tools/handoff.mk
 include model/model.mk
 
 .PHONY: all place early bench ci ci-bench ci-flow ci-equivalence ci-early ci-floorplan ci-logic signoff lock ir_map clean \
-  handoff handoff_views handoff_list handoff_list_bad skew_export_bad gds_cells_bad abstract_bad
+  handoff handoff_views handoff_list handoff_list_bad skew_export_bad gds_cells_bad abstract_bad timing_model_bad
 
 all: place
 
