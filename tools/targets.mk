@@ -17,7 +17,9 @@ TARGET_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 TARGET_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 TARGET_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
 TARGET_TRIAL_NETLIST ?= $(TOP_RESULTS)/3_6_place_repair_timing.v
+TARGET_PORT_VIEWS ?= $(PORT_ROUTED_VIEWS)
 TARGET_LIBS_ss = $(SS_LIBS)
+TARGET_LIBS_tt = $(TT_LIBS)
 TARGET_LIBS_ff = $(FF_LIBS)
 TARGET_LEFS = $(ASAP7_LEFS) $(MACRO_LEFS) $(TARGET_PORT_LEF)
 
@@ -45,11 +47,12 @@ TARGET_RUN = $(TARGET_CHECK)/$(1) > $(2); status=$$?; cat $(2); exit $$status
   flat_timing flat_timing_port flat_timing_trial clock_targets clock_targets_port clock_targets_trial \
   skew_schedule skew_schedule_port skew_schedule_trial hold_buffer_share hold_buffer_share_port \
   hold_buffer_share_top slvt_share slvt_share_port slvt_share_top outline_report outline_report_port \
-  outline_report_top flat_timing_bad clock_targets_bad skew_schedule_bad cell_mix_bad
+  outline_report_top flat_timing_bad clock_targets_bad skew_schedule_bad cell_mix_bad \
+  view_accuracy view_accuracy_bad
 
 targets: flat_timing clock_targets skew_schedule hold_buffer_share slvt_share outline_report
 targets_port: flat_timing_port clock_targets_port skew_schedule_port hold_buffer_share_port slvt_share_port outline_report_port
-targets_bad: flat_timing_bad clock_targets_bad skew_schedule_bad cell_mix_bad
+targets_bad: flat_timing_bad clock_targets_bad skew_schedule_bad cell_mix_bad view_accuracy_bad
 
 # flat sessions of each level
 # The trial reads the placed top without parasitics and with ideal budgets,
@@ -106,6 +109,37 @@ skew_schedule_port: flat_sessions_port
 skew_schedule_trial: flat_sessions_trial
 	$(call TARGET_RUN,skew_schedule.py --level rcl_top --corners $(TARGET_CORNERS) --schedule $(SKEW_SCHEDULE) \
 	  --sessions $(call TARGET_STEMS,rcl_top_trial,func),$(TARGETS_BUILD)/rcl_top_trial/skew_schedule.txt)
+
+# partition views against flat timing
+# One session per form and corner: form, corner, output stem, level,
+# constraints, settings. The sessions are targets of their own so that two can
+# run at once. The SRAM views are typical only and are read at every corner.
+VIEW_SESSION = mkdir -p $(dir $(3)) && rm -f $(3).rpt $(3).pins.csv && \
+  TARGET_LEVEL=$(4) TARGET_FORM=$(1) TARGET_CORNER=$(2) TARGET_REPORT=$(3).rpt TARGET_PINS=$(3).pins.csv \
+  TARGET_SDC=$(5) $(6) \
+  $(LAYPNR) -exit -threads $(TARGET_THREADS) $(CURDIR)/scripts/targets/view_session.tcl > $(3).log 2>&1; \
+  status=$$?; grep "^view session:" $(3).log; test $$status -eq 0
+
+VIEW_CORNERS := ss tt ff
+VIEW_FORMS := views flat
+VIEW_NAMES := $(foreach corner,$(VIEW_CORNERS),$(foreach form,$(VIEW_FORMS),$(form)_$(corner)))
+VIEW_SESSIONS := $(addprefix view_session_,$(VIEW_NAMES))
+VIEW_BUILD := $(TARGETS_BUILD)/rcl_top/view_accuracy
+VIEW_FORM = $(word 1,$(subst _, ,$(1)))
+VIEW_CORNER = $(word 2,$(subst _, ,$(1)))
+VIEW_TOP = TARGET_LIBS='$(TARGET_LIBS_$(1)) $(MACRO_SS_LIBS)' TARGET_PARTITIONS='$(TARGET_PARTITIONS)' \
+  TARGET_NETLIST=$(TARGET_TOP_NETLIST) TARGET_SPEF=$(TARGET_TOP_SPEF) \
+  TARGET_PARTITION_LIB=$(TARGET_PORT_VIEWS)/rcl_port_$(1).lib \
+  TARGET_PARTITION_NETLIST=$(TARGET_PORT_NETLIST) TARGET_PARTITION_SPEF=$(TARGET_PORT_SPEF)
+
+.PHONY: $(VIEW_SESSIONS)
+$(VIEW_SESSIONS): view_session_%:
+	$(call VIEW_SESSION,$(call VIEW_FORM,$*),$(call VIEW_CORNER,$*),$(VIEW_BUILD)/$*,rcl_top,constraints/rcl_top.func.sdc,\
+	  $(call VIEW_TOP,$(call VIEW_CORNER,$*)))
+
+view_accuracy: $(VIEW_SESSIONS)
+	$(call TARGET_RUN,view_accuracy.py --level rcl_top --corners $(VIEW_CORNERS) \
+	  --sessions $(addprefix $(VIEW_BUILD)/,$(VIEW_NAMES)),$(TARGETS_BUILD)/rcl_top/view_accuracy.txt)
 
 # cell mix and outline of each level
 CELL_MIX = mkdir -p $(TARGETS_BUILD)/$(1) && \
@@ -198,3 +232,28 @@ cell_mix_bad:
 	$(TARGET_CHECK)/cell_mix.py --level bad --figure slvt --def $(CELL_MIX_BAD)/unknown_master.def --lef $(ASAP7_LEFS) \
 	  > $(TIMING_BAD_BUILD)/unknown_master.txt; test $$? -eq 2
 	grep -F "master SPAREx1_ASAP7_75t_R of spare0 is in no LEF" $(TIMING_BAD_BUILD)/unknown_master.txt
+
+# The tiny case has no partition view, so its views session must fail and only
+# the flat one runs. Its report then stands in for the views twice: once with a
+# stray line, and once relabelled, where the tiny partition's pins fit no class.
+VIEW_BAD_BUILD := $(TIMING_BAD_BUILD)/view_accuracy
+VIEW_BAD_SESSION = TARGET_LIBS='$(TARGET_LIBS_ss)' TARGET_PARTITION_LIB=$(TIMING_BAD)/absent.lib \
+  $(call TIMING_BAD_SESSION,$(TIMING_BAD)/tiny_top.spef)
+VIEW_BAD_RUN = $(TARGET_CHECK)/view_accuracy.py --level tiny_top --corners ss --sessions $(VIEW_BAD_BUILD)/$(1) $(VIEW_BAD_BUILD)/flat_ss \
+  > $(VIEW_BAD_BUILD)/$(1).txt; test $$? -eq 2
+
+view_accuracy_bad:
+	$(call VIEW_SESSION,flat,ss,$(VIEW_BAD_BUILD)/flat_ss,tiny_top,$(TIMING_BAD)/tiny_top.func.sdc,$(VIEW_BAD_SESSION))
+	{ $(call VIEW_SESSION,views,ss,$(VIEW_BAD_BUILD)/views_ss,tiny_top,$(TIMING_BAD)/tiny_top.func.sdc,$(VIEW_BAD_SESSION)); } \
+	  > $(VIEW_BAD_BUILD)/views_session.txt; test $$? -eq 1
+	grep -F "input $(TIMING_BAD)/absent.lib is missing" $(VIEW_BAD_BUILD)/views_session.txt
+	$(call VIEW_BAD_RUN,views_ss)
+	grep -F "views_ss.rpt cannot be read" $(VIEW_BAD_BUILD)/views_ss.txt
+	sed -e 's/^form flat$$/form views/' -e '/^complete$$/i stray line' $(VIEW_BAD_BUILD)/flat_ss.rpt > $(VIEW_BAD_BUILD)/stray.rpt
+	cp $(VIEW_BAD_BUILD)/flat_ss.pins.csv $(VIEW_BAD_BUILD)/stray.pins.csv
+	$(call VIEW_BAD_RUN,stray)
+	grep -F "stray.rpt:" $(VIEW_BAD_BUILD)/stray.txt | grep -F "line not understood: stray line"
+	sed -e 's/^form flat$$/form views/' $(VIEW_BAD_BUILD)/flat_ss.rpt > $(VIEW_BAD_BUILD)/relabelled.rpt
+	cp $(VIEW_BAD_BUILD)/flat_ss.pins.csv $(VIEW_BAD_BUILD)/relabelled.pins.csv
+	$(call VIEW_BAD_RUN,relabelled)
+	grep -F "pin u_port0/d is in no pin class" $(VIEW_BAD_BUILD)/relabelled.txt
