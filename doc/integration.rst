@@ -423,9 +423,10 @@ A view folds the clock insertion delay behind its clock pin into its arcs.
 That is exact for a path that is timed with propagated clocks at both ends.
 It moves every check that ignores clock latency (the reset and static scan bounds), and every budget that counts from the mean arrival of registers that the view hides, by about the insertion delay.
 
-The partition's views were compared with flat timing at every pin of the eight partitions on the routed top.
-Both sessions ran in the router's timer on the same netlists and parasitics of build ``r15`` (run ``r15_closure``), with the functional constraints and propagated clocks, at each corner once with the partitions as their views and once flat.
+The partition's views were compared with flat timing at every pin of the eight partitions on the routed top by ``make view_accuracy``, on the netlists and parasitics of build ``r15`` (run ``r15_closure``).
+It times the top in the router's timer at SS, TT and FF, with the functional constraints and propagated clocks, once with the partitions as their views and once flat, and writes the range of each class of pins below at each corner, with the worst slack of the whole top in both forms.
 Each figure is the slack of flat timing less that of the views, at the top cell that drives or receives the partition pin, so a negative figure means that the view is optimistic.
+The clock pins are not compared, ``scan_en``, ``bc_meta[63:50]`` and ``out_meta[63:50]`` carry no timed path in the functional mode, and ``out_meta[2:0]`` reach no top cell, so these pins have no figure.
 
 .. list-table::
    :header-rows: 1
