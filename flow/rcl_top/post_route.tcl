@@ -11,5 +11,8 @@ foreach port [get_ports -quiet $::env(TOP_UNBUFFERED_PORTS)] {
 # setup, hold and slew on the extracted routes
 # The routed top misses setup on the gather by about 130 ps and one repeater
 # input by 9 ps of slew, which the repairs on the global routes did not see.
+# Hold is padded to 10 ps. The flow's extraction read the return-stream
+# inputs about 6 ps looser at FF than sign-off's, which then missed by 0.85 ps
+# on the 5 ps margin (run r15_closure).
 source $::env(TOP_REPAIR_HOOK)
-repair_extracted $::env(TOP_ECO_ROUNDS) 5 $::env(PLATFORM_DIR)/rcx_patterns.rules
+repair_extracted $::env(TOP_ECO_ROUNDS) 10 $::env(PLATFORM_DIR)/rcx_patterns.rules
