@@ -342,6 +342,7 @@ APB interface
 An APB3 slave in ``apb_clk``: ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]`` in, and ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr`` out.
 Every register is 32 bits wide at a word address, and ``apb_paddr[1:0]`` is ignored.
 Each transfer crosses into ``core_clk`` and back, so ``apb_pready`` comes after several wait states.
+``apb_pready`` is 1 only in the last cycle of an access phase, and 0 in the setup phase, between transfers and in reset.
 An address not in the map reads 0, ignores a write and completes with ``apb_pslverr`` = 1.
 
 .. list-table::

@@ -25,12 +25,20 @@ module rcl_apb_master (
     pwdata = '0;
   end
 
-  // pready must stay low while the slave is in reset, leaving its first cycle open
+  // pready must stay low while the slave is in reset, leaving its first cycle open, and outside
+  // reset it may be 1 only in the last cycle of an access phase
   always @(posedge pclk) begin
     if (checks_on && reset_history[2:1] == 2'b00 && pready) begin
       rcl_bench_pkg::bench_error("apb: pready while the APB slave is in reset");
     end
     reset_history = {reset_history[1:0], rst_n};
+  end
+
+  // sampled between edges, where the master's outputs and pready have settled
+  always @(negedge pclk) begin
+    if (checks_on && rst_n && reset_history == 3'b111 && pready && !(psel && penable)) begin
+      rcl_bench_pkg::bench_error($sformatf("apb: pready outside an access phase (psel %b penable %b)", psel, penable));
+    end
   end
 
   // called right after a rising edge, so the setup phase is sampled at the next one
