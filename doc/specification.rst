@@ -286,6 +286,10 @@ In 224 ns at 50 Gb/s, 1,400 bytes arrive, which is 88 words.
 
 The margin is 32 words, or about 80 ns of line rate.
 After the looped frame the port is granted at least 0.125 chunk per cycle, more than the 0.113 that 257-byte frames need, so the backlog falls.
+
+The core side of the FIFO can move the backlog faster than that share.
+It reads one word per cycle into the gearbox, which stops for one cycle while a finished chunk waits for the merge, and the merge spends one more cycle at each frame start.
+A port whose backlog has the parser to itself therefore sends one chunk in 5 cycles, and one in 6 where a frame starts (21 cycles for a 256-byte frame).
 The bound is to be confirmed by the bench run ``worst257``, in which ``RX_DROP`` must stay 0.
 
 Looped rate of one port
@@ -623,7 +627,7 @@ The table gives the run that covers each rule of this specification.
      - ``looped``
    * - Reads from chunk ``floor(strip / 64)``, realignment, a last read chunk that folds into the previous output, the strip drop
      - ``strip``
-   * - Staging held full by withheld credits, credits one at a time, line first at a frame boundary
+   * - Staging held full by withheld credits, credits one at a time, line first at a frame boundary, one port's line backlog at one chunk in 5 cycles
      - ``credits``
    * - Receive reset alone, cut frame closed with an error chunk, other ports undisturbed
      - ``resets_rx``
@@ -633,7 +637,7 @@ The table gives the run that covers each rule of this specification.
      - ``drops``
    * - Register map and clearing rule
      - ``apb``
-   * - Full receive FIFO, ``RX_DROP``
+   * - Full receive FIFO, also with its core side stopped between single credits, ``RX_DROP``
      - ``overflow``
 
 Directed cases from the protocol models

@@ -992,6 +992,48 @@ module rcl_tb;
       bench_error($sformatf("port 3 sent its frames in the order %p (bit 30 marks looped), expected two line frames first", order));
   endtask
 
+  // a backlog of port 0 leaves at one chunk in 5 cycles and one more cycle at each frame start,
+  // once port 1 has used up the credits that the block held
+  task automatic line_drain();
+    int chunks = 0;
+    int measured = 0;
+    int starts = 0;
+    longint cycle = 0;
+    longint first = 0;
+    drain();
+    u_parser.hold = 1;
+    line_frame(1, 1280);
+    wait_ns(250.0);
+    repeat (8)
+      line_frame(0, 256);
+    while (!mac_idle(0))
+      @(negedge core_clk);
+    wait_ns(40.0);
+    u_parser.hold = 0;
+    while (chunks < 32 && cycle < 1000) begin
+      @(posedge core_clk);
+      cycle++;
+      if (prs_valid && prs_meta[2:0] == 3'd0) begin
+        chunks++;
+        // the chunks that staging and the gearbox held at the release leave faster
+        if (chunks == 4)
+          first = cycle;
+        if (chunks > 4) begin
+          measured++;
+          if (prs_meta[3])
+            starts++;
+        end
+      end
+    end
+    $display("INFO line backlog of port 0: %0d chunks after the fourth in %0d cycles, %0d of them frame starts",
+             measured, cycle - first, starts);
+    if (chunks < 32)
+      bench_error($sformatf("line backlog of port 0: %0d of 32 chunks within 1000 cycles", chunks));
+    else if (cycle - first > 5 * measured + starts)
+      bench_error($sformatf("line backlog of port 0: %0d chunks took %0d cycles, at most %0d expected",
+                            measured, cycle - first, 5 * measured + starts));
+  endtask
+
   task automatic test_credits();
     // line traffic at about half rate, so that withheld credits fill no receive FIFO
     for (int p = 0; p < PORTS; p++)
@@ -1026,6 +1068,7 @@ module rcl_tb;
     u_parser.drain_percent = 100;
     $display("FIGURE credit_to_chunk_cycles %0d", u_parser.max_delay);
     line_first();
+    line_drain();
     $display("INFO parser buffer held up to %0d chunks", u_parser.max_occupied);
   endtask
 
@@ -1447,6 +1490,12 @@ module rcl_tb;
     line_traffic(65, 65);
     u_parser.drain_percent = 80;
     wait_ns(2000.0);
+
+    // every FIFO held full while the core side moves one chunk at a time, so that each port's
+    // reader stands still for tens of cycles at many pointer positions
+    u_parser.one_at_a_time = 1;
+    wait_ns(3000.0);
+    u_parser.one_at_a_time = 0;
     drain();
     board.final_check();
     for (int p = 0; p < PORTS; p++) begin
