@@ -46,6 +46,40 @@ ci-bench:
 	$(SIGNOFF) run signoff/rcl_port.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/ci_rcl_port
 	$(SIGNOFF) run signoff/rcl_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD_DIR)/signoff/ci_rcl_top
 
+# the register block alone: counters deposited near their top value, and
+# clears and reads that meet an event in one core cycle, which the bench at
+# the pins can't place; each patch in the bad case must make it fail
+REGS_DIR := $(BUILD_DIR)/regs
+REGS_SEED ?= 1
+REGS_BAD := tests/cases/regs_bad
+regs_sources = rtl/rcl_pkg.sv rtl/rcl_sync.sv $(1) tb/rcl_bench_pkg.sv tb/rcl_apb_master.sv tb/regs/rcl_apb_regs_tb.sv
+
+define regs_run
+rm -rf $(1)
+mkdir -p $(1)
+verilator --binary --timing -Wno-fatal -j 1 --top-module rcl_apb_regs_tb -Mdir $(1)/obj $(call regs_sources,$(2)) > $(1)/build.log 2>&1
+$(1)/obj/Vrcl_apb_regs_tb +seed=$(REGS_SEED) > $(1)/sim.log 2>&1 || true
+endef
+
+.PHONY: regs_bench regs_bench_bad
+regs_bench:
+	$(call regs_run,$(REGS_DIR)/good,rtl/rcl_apb_regs.sv)
+	@grep -q '^REGS PASS' $(REGS_DIR)/good/sim.log || { tail -20 $(REGS_DIR)/good/sim.log; exit 1; }
+	@grep -E '^(INFO|REGS)' $(REGS_DIR)/good/sim.log
+
+regs_bench_bad:
+	@for case in $(REGS_BAD)/*.patch; do \
+	  name=$$(basename $$case .patch); folder=$(REGS_DIR)/bad_$$name; \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  patch -s -o - rtl/rcl_apb_regs.sv < $$case > $$folder/rcl_apb_regs.sv || exit 1; \
+	  verilator --binary --timing -Wno-fatal -j 1 --top-module rcl_apb_regs_tb -Mdir $$folder/obj \
+	    $(call regs_sources,$$folder/rcl_apb_regs.sv) > $$folder/build.log 2>&1 || { echo "$$name: no build"; exit 1; }; \
+	  $$folder/obj/Vrcl_apb_regs_tb +seed=$(REGS_SEED) > $$folder/sim.log 2>&1; \
+	  if grep -q '^REGS PASS' $$folder/sim.log || ! grep -q '^REGS FAIL' $$folder/sim.log; then \
+	    echo "$$name: the register bench did not fail"; exit 1; fi; \
+	  echo "$$name: $$(grep -m1 ERROR $$folder/sim.log)"; \
+	done
+
 # the partition through global placement, with the flow's own checks
 ci-flow: port_place port_checks
 
