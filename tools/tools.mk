@@ -19,7 +19,7 @@ slow_libs := $(foreach vt,RVT LVT,\
   $(asap7_lib_dir)/fakeram7_256x256.lib \
   $(asap7_lib_dir)/fakeregfile_128x64.lib
 
-.PHONY: synth synth-rcl_port synth-rcl_top eqcheck-rcl_port eqcheck-rcl_top sim
+.PHONY: synth synth-rcl_port synth-rcl_top eqcheck-rcl_port eqcheck-rcl_top sim regs_sim
 
 # synthesis
 synth: synth-rcl_port synth-rcl_top
@@ -81,6 +81,14 @@ sim:
 	mkdir -p $(BUILD_DIR)/sim
 	cd $(BUILD_DIR)/sim && $(POPPY) sim $(addprefix $(CURDIR)/,$(sim_files)) \
 	  $(addprefix $(CURDIR)/,$(wildcard models/*.sv)) $(sim_cells) --top $(sim_top) --seed $(SEED) $(SIM_ARGS)
+
+# the register bench in the simulator, on the same files as regs_bench
+regs_sim:
+	mkdir -p $(BUILD_DIR)/regs/sim
+	cd $(BUILD_DIR)/regs/sim && $(POPPY) sim $(addprefix $(CURDIR)/,$(call regs_sources,rtl/rcl_apb_regs.sv)) \
+	  --top rcl_apb_regs_tb --seed $(REGS_SEED) --threads 1 +seed=$(REGS_SEED) > sim.log 2>&1; \
+	  grep -q '^REGS PASS' sim.log || { tail -20 sim.log; exit 1; }
+	@grep -E '^(INFO|REGS)' $(BUILD_DIR)/regs/sim/sim.log
 
 # tool-neutral names for the rest of the project
 .PHONY: equivalence-rcl_port equivalence-rcl_top
