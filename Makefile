@@ -28,7 +28,7 @@ include tools/gatesim.mk
 include tools/targets.mk
 include model/model.mk
 
-.PHONY: all place early bench ci ci-bench ci-flow ci-equivalence ci-early ci-floorplan ci-logic signoff lock ir_map clean
+.PHONY: all place early bench ci ci-bench ci-regs ci-flow ci-equivalence ci-early ci-floorplan ci-logic signoff lock ir_map clean
 
 all: place
 
@@ -102,7 +102,9 @@ ci-logic: port_place
 	$(SIGNOFF) run signoff/rcl_port.toml --only crossings,structure -j $(SIGNOFF_THREADS) \
 	  -D def=$(PORT_RESULTS)/3_6_place_repair_timing.def --out $(BUILD_DIR)/signoff/logic_rcl_port
 
-ci: ci-bench ci-flow ci-equivalence ci-early ci-floorplan ci-logic
+ci: ci-bench ci-regs ci-flow ci-equivalence ci-early ci-floorplan ci-logic
+
+ci-regs: regs_bench regs_bench_bad
 
 # every level from a clean checkout to GDS, then the whole sign-off of each
 # and the project's own target checks, all of them run before the verdict
