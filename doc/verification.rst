@@ -104,6 +104,10 @@ Checks
      - parser model
    * - ``ret_ready`` is 0 in reset, and never 0 in two cycles in a row while a chunk is offered
      - monitor
+   * - ``apb_pready`` is 0 in reset, and outside reset 1 only in the last cycle of an access phase
+     - APB master
+   * - One port's line backlog leaves at one chunk in 5 cycles, with one more cycle at each frame start
+     - bench (``credits``)
    * - ``prs_block_reset`` follows the core reset
      - monitor
    * - ``tm_out_valid`` and ``tm_out_data`` repeat the input two cycles later
@@ -138,7 +142,7 @@ A failing run prints ``BENCH FAIL`` with an ``$error``, and a watchdog ends a ru
      - Realignment, and the strip drops.
    * - ``credits``
      - Line traffic at about half rate with looped frames.
-     - Three rounds of withheld credits returned one at a time, ``CREDITS`` while withheld credits run out, a parser draining at 30%, and a case in which a line frame and a looped frame wait on one port at a frame boundary, where the line frame must go first.
+     - Three rounds of withheld credits returned one at a time, ``CREDITS`` while withheld credits run out, a parser draining at 30%, and a case in which a line frame and a looped frame wait on one port at a frame boundary, where the line frame must go first. Last, eight 256-byte frames wait in the receive FIFO of port 0 after a frame of port 1 has used up the block's credits, and once credits return, the 28 chunks after the fourth must take at most 5 cycles each and 6 at a frame start (Shrew-RCL specification, section Receive FIFO depth).
    * - ``resets_rx``
      - Line and looped traffic on all ports.
      - Each ``rx_rst_n_<p>`` alone at 20.5 ns, at random points, once cutting a frame, once with a start word in the first cycle after it ends, and once with the start word at the first ``rx_clk`` edge that sees the reset input high, where the close must fall after the last word written before the reset and not after the new start word. Receive resets of ports 6 and 7 with a backlog in their FIFOs. ``STATUS`` during a long receive reset. A receive reset swept over eight ``core_clk`` cycles after the tenth word of a frame. Last, a frame on every port cut by its receive reset with no frame after it, so that only the reset can close it. Other ports, looped frames and words already in the FIFO are not disturbed.
@@ -152,8 +156,8 @@ A failing run prints ``BENCH FAIL`` with an ``$error``, and a watchdog ends a ru
      - Short bursts of looped frames.
      - Reset values, ``CTRL`` read and write, writes to read-only registers, ignored address bits 1 and 0, eight unmapped addresses, back-to-back transfers with ``apb_psel`` held, a clear of every counter, clears and reads that meet a stream of drop events.
    * - ``overflow``
-     - 65-byte line frames at line rate on all ports, parser draining at 80%.
-     - Only whole frames or frames ending with the error bit reach the parser, ``RX_DROP<p>`` counts them on every port, and a write clears it.
+     - 65-byte line frames at line rate on all ports, parser draining at 80% for 2 us, then returning one credit at a time for 3 us.
+     - Only whole frames or frames ending with the error bit reach the parser, ``RX_DROP<p>`` counts them on every port, and a write clears it. With single credits every FIFO stays full, closing word included, while its core side stands still for tens of cycles between grants, so the words that it holds must survive the discarded words that keep arriving.
    * - ``looped``
      - No line traffic. Looped frames for all ports, then for port 4 alone.
      - Looped chunks take at least 40% of the parser slots and the return stream at least half of the offers. The rate of one port alone is reported.
@@ -175,6 +179,22 @@ The bench builds with Verilator from the repository root, the kit's sequential c
 
 ``+trace`` prints every MAC word, every parser chunk and the core reset cycles.
 The four-state simulator takes the same file list and plusargs.
+
+Register bench
+--------------
+
+Two rules of the counters cannot be reached at the pins in a short run: saturation at 0xFFFFFFFF, and the outcome of a clearing write or a read that meets an event in one ``core_clk`` cycle, whose cycle the APB crossing hides.
+``rcl_apb_regs_tb`` (``tb/regs/``) tests them on ``rcl_apb_regs`` alone, with the bench's APB master.
+It drives a random event into every counter in about half of the cycles, and keeps its own count of each, which it compares with the counter in every cycle.
+It takes the cycle of each clear and read from the register block's own access signal, which is the only place where that cycle can be seen.
+
+* Every counter is deposited 7 to 15 below 0xFFFFFFFF, must reach it within 100 cycles, stay there and read it back.
+* Each counter is cleared four times and read after each clear. A clear that meets an event leaves 0, and a read returns the value before the event of its cycle (Shrew-RCL interface, section APB interface).
+* The run fails if fewer than ten clears or ten reads met an event.
+
+``make regs_bench`` runs it in Verilator and ``make regs_sim`` in the simulator.
+``make regs_bench_bad`` applies each patch in ``tests/cases/regs_bad`` to a copy of the register block, one in which the event wins over the clear and one in which a counter wraps, and fails unless the bench fails on both.
+Seed 1 gives 31 clears and 40 reads that met an event in Verilator, and 32 and 52 in the simulator.
 
 Results
 -------
@@ -199,36 +219,54 @@ Port 4 alone stays below the bound of 0.29 chunk per cycle that the Shrew-RCL sp
 Every credit measured arrived after 5 cycles, so the 6-cycle case of section Credit loop did not occur.
 
 All eleven runs pass on the RTL with seeds 1 to 5, and with seed 1 in the four-state simulator.
-They take 5.5 s to 6.5 s of simulation in the sign-off builds (0.4 s to 0.9 s each).
+They take 6.1 s of simulation in the top's sign-off build and 8.0 s in the partition's (0.25 s to 1.0 s each).
+The line backlog of ``credits`` takes 147 cycles, exactly its bound, with every seed.
 In the sign-off checks the runs reach 99.7% of the top's lines and 99.6% of its branches (run ``r09_top_signoff``), and every line and branch of the partition (run ``r11_port_signoff``), and CI holds both levels to 90%.
 Sign-off's netlist simulation passes every run on the synthesized netlists of both levels from three random start states and from all ones.
-They catch 29 of the 30 drawn mutants of ``rcl_port`` and 18 of its 20 in control logic, and 26 of 30 drawn mutants of ``rcl_top`` and 19 of its 20 in control logic.
+They catch 30 of the 30 drawn mutants of ``rcl_port`` and 19 of its 20 in control logic, and 28 of 30 drawn mutants of ``rcl_top`` and 19 of its 20 in control logic (run ``r16_bench_mutants``, against 30, 18, 26 and 19 in build ``r18``).
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Each mutant below was also applied to a copy of the RTL and run through all eleven runs, and none of them failed.
-None of them changes a behaviour that the Shrew-RCL interface or the Shrew-RCL specification defines at the pins.
+Sign-off's mutant check of build ``r18`` left the survivors below, and run ``r16_bench_mutants`` repeated the same draw with this bench.
+A mutant is caught where a run is named.
+The others change nothing that the pins can show under the documented conditions, except the top's FIFO word, which is a weakness of the bench.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant
-     - Effect and reason
-   * - ``rcl_rx_fifo``, ``fifo_idle`` with the pointer comparison stuck at 1
-     - The FIFO counts as idle in the one cycle in which a new word is visible in ``core_clk`` but not yet in the word register, so a looped frame that becomes ready in exactly that cycle goes ahead of the line frame. The specification places the line-first boundary at the cycle in which the word becomes visible, and the pins fix that cycle only to within the one-cycle uncertainty of the pointer synchronizer.
-   * - ``rcl_rx_fifo``, ``wr_en_q`` stuck at 1 in the clock-gate enable of one word
-     - Equivalent. The word is also written while the allocation pointer rests on it, and that word is always free. The last write before the pointer moves on stores the right data, and the pointer reaches ``core_clk`` only after that write.
-   * - ``rcl_merge``, bit 0 of the next source stuck at 0 (port 0)
-     - The merge drops a line frame after each chunk and picks it again, which costs one cycle per line chunk. No looped frame can enter between the chunks, because the gearbox holds the line frame open. A backlog of one port then drains at one chunk in 6 cycles instead of 5. The documents give no figure for that rate, and every bound that they give still holds.
-   * - ``rcl_apb_regs``, ``apb_state[1]`` inverted in the ``apb_pready`` logic
-     - ``apb_pready`` stays 1 for one more ``apb_clk`` cycle, which falls in the setup phase of the next transfer or in an idle cycle, where an APB master does not sample it.
-   * - ``rcl_arbiter``, the reset of the push register removed
-     - Equivalent for a core reset of the minimum length. The register keeps the last ``stg_push`` for the first cycle of the reset, but the mirror that it feeds is held in reset in the next cycle, and each partition's ``stg_push`` is 0 from the same edge.
-   * - ``rcl_gearbox``, ``u_rx_fifo.word_close`` stuck at 0 in the logic of ``extend``
-     - Survives every run in the partition's sign-off (run ``r11_port_signoff``). It has not been analysed yet, and a test that shows it, or a proof that it changes no output, is still owed.
-   * - ``rcl_regfile_128x64``, read enable stuck at 1
-     - Equivalent at the pins. The context table's read data is used only in the cycle after an enabled read, so reads while idle change only the macro's power.
+   * - Level and number
+     - Mutant
+     - Effect
+     - Verdict
+   * - ``rcl_port`` 4
+     - ``rcl_gearbox``, ``u_rx_fifo.word_close`` stuck at 0 in the logic of ``extend``
+     - A closing word of an open frame also counts as a stored word, so it is written into the chunk's word register at the current count. The chunk's word mask does not include that position (a closing word carries no bytes), and the merge clears every word outside the mask on its way to the output register, so ``out_data`` and every other output stay as they were.
+     - Not visible at the pins. Sign-off's proof found it equivalent in both runs.
+   * - ``rcl_port`` 106
+     - ``rcl_rx_fifo``, ``fifo_idle`` with the pointer comparison stuck at 1
+     - The FIFO counts as idle in the one cycle in which a new word is visible in ``core_clk`` but not yet in the word register, so a looped frame picked in exactly that cycle goes ahead of the line frame.
+     - Not visible at the pins. The specification places the line-first boundary at the cycle in which the word becomes visible, and the pins fix that cycle only to within the one-cycle uncertainty of the pointer synchronizer.
+   * - ``rcl_port`` 109, ``rcl_top`` 108
+     - ``rcl_rx_fifo``, ``wr_en_q`` stuck at 1 in the clock-gate enable of one word (word 21 in every partition, word 93 of ``u_port7``)
+     - The word is also written in every cycle in which the allocation pointer rests on it without a write. That word is free unless the FIFO holds all 128 words, the last a closing word, and its core side has read nothing for longer than the pointer crossing. Then the oldest unread word becomes a closing word, and its frame is lost or cut without an ``RX_DROP`` count.
+     - Visible. ``overflow`` catches the partition's draw since it holds every FIFO full between single credits. The top's draw survives, because that phase stops a full FIFO at only some of its 128 word positions (``signoff/pending``, ``fifo_full_positions``).
+   * - ``rcl_top`` 1
+     - ``rcl_merge``, bit 0 of the next source stuck at 0 (port 0)
+     - The merge drops a line frame after each chunk and picks it again, so a backlog of one port leaves at one chunk in 6 cycles instead of 5.
+     - Caught by ``credits`` (168 cycles for the 28 measured chunks, 147 allowed).
+   * - ``rcl_top`` 7
+     - ``rcl_apb_regs``, ``apb_state[1]`` inverted in the ``apb_pready`` logic
+     - ``apb_pready`` stays 1 for one more ``apb_clk`` cycle, in the setup phase of the next transfer or in an idle cycle.
+     - Caught by ``strip``, and it would be by any run, since each reads the registers and the interface now allows ``apb_pready`` only in the last cycle of an access phase.
+   * - ``rcl_top`` 9
+     - ``rcl_arbiter``, the reset of the push register removed
+     - The register keeps the last ``stg_push`` for the first cycle of a core reset. The top and every partition synchronize ``core_rst_n`` through two flops of the same clock, so from the second edge in reset ``stg_push`` is 0 and the register follows it, while the mirror that it feeds is held at 0 until the reset ends.
+     - Not visible with a core reset of the minimum length (64 ns). Only a reset of one cycle, which sign-off's proof allows, shows it.
+   * - ``rcl_top`` 14
+     - ``rcl_regfile_128x64``, read enable stuck at 1
+     - The context table reads while idle. Its read data is used only in the cycle after an enabled read.
+     - Not visible at the pins, only in the macro's power. Sign-off sets such a mutant aside for a kit RAM, but its analysis does not finish on the top.
 
 Netlist simulations
 -------------------
@@ -277,8 +315,8 @@ Not covered
 -----------
 
 * ``STAGE_DEPTH`` 3 and 4, since the bench may not override parameters.
-* Counter saturation at 0xFFFFFFFF, which takes too long to reach.
-* A clearing write and an event in exactly the same ``core_clk`` cycle. The APB crossing hides the cycle, so only the bounds are checked.
-* The line-first rule outside the directed case, and the round-robin order outside the credit phase of ``workload``, because the pins do not show which frames and chunks are waiting.
+* Counter saturation at 0xFFFFFFFF, and a clearing write or a read that meets an event in exactly one ``core_clk`` cycle, in the bench at the pins, which checks only the bounds. The register bench covers both.
+* The line-first rule outside the directed case, and the round-robin order outside the credit phase of ``workload``, because the pins show neither which ports hold a staged chunk nor the cycle in which a merge picks its frame. A check in random traffic would need bounds on both that the documents do not give, and without them it could only pass or raise false errors.
 * The exact cycle in which region and context room is freed, which the interface leaves open.
+* A receive FIFO held full with its core side stopped at each of its 128 word positions. ``overflow`` reaches that state at some positions of each port only, which leaves the top's surviving FIFO word above.
 * Scan shift in the bench, which keeps ``scan_en`` at 0 throughout. The chains are shifted in the scan shift simulation above, and capture is not simulated.

@@ -189,3 +189,13 @@ The record of each run is in the file of the same name.
      - 0 at routing, DRC clean (``r18``)
      - 7,707 own
      - 59,163
+   * - ``r16_bench_mutants``
+     - both
+     - sign-off's mutants on the RTL: top 28 of 30 and 19 of 20, partition 30 of 30 and 19 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
