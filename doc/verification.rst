@@ -250,7 +250,7 @@ The others change nothing that the pins can show under the documented conditions
    * - ``rcl_port`` 109, ``rcl_top`` 108
      - ``rcl_rx_fifo``, ``wr_en_q`` stuck at 1 in the clock-gate enable of one word (word 21 in every partition, word 93 of ``u_port7``)
      - The word is also written in every cycle in which the allocation pointer rests on it without a write. That word is free unless the FIFO holds all 128 words, the last a closing word, and its core side has read nothing for longer than the pointer crossing. Then the oldest unread word becomes a closing word, and its frame is lost or cut without an ``RX_DROP`` count.
-     - Visible. ``overflow`` catches the partition's draw since it holds every FIFO full between single credits. The top's draw survives, because that phase stops a full FIFO at only some of its 128 word positions (``signoff/pending``, ``fifo_full_positions``).
+     - Visible. ``overflow`` catches the partition's draw since it holds every FIFO full between single credits. The top's draw survives. That phase reaches the state at some word positions of each port, and at word 93 of port 7 in none of seeds 1 to 9, nor with 8 us of single credits or frames of 17 to 100 bytes (``signoff/pending``, ``fifo_full_positions``).
    * - ``rcl_top`` 1
      - ``rcl_merge``, bit 0 of the next source stuck at 0 (port 0)
      - The merge drops a line frame after each chunk and picks it again, so a backlog of one port leaves at one chunk in 6 cycles instead of 5.

@@ -43,4 +43,4 @@ The bench passes sign-off's design and bench groups at both levels with these ch
 The top's FIFO word (survivor 108) is the same fault as the partition's caught one, in word 93 of port 7 only.
 Single credits stop a full FIFO at some word positions of each port, not at all 128, and that one was not among them in seeds 1 to 9 of ``overflow``.
 It stays in ``signoff/pending`` as ``fifo_full_positions``.
-Frames of 17 to 100 bytes in that phase, tried instead of 65-byte frames in seeds 1 to 6, did not reach it either.
+Frames of 17 to 100 bytes in that phase (seeds 1 to 6), and 8 us of single credits with 65-byte frames or with frames of 17 to 100 bytes (seeds 1 to 3), did not reach it either, so the phase was left at 3 us.
