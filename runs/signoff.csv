@@ -16,16 +16,16 @@ rcl_port,timed_endpoints,92152
 rcl_port,wire_length_um,543857
 rcl_top,bench_credit_to_chunk_cycles,5
 rcl_top,bench_parser_slot_pct,100
-rcl_top,cell_area_um2,7771.85
+rcl_top,cell_area_um2,7717.25
 rcl_top,core_area_um2,290032
 rcl_top,die_area_um2,292090
 rcl_top,excepted_endpoints,2800
 rcl_top,exceptions,21
-rcl_top,hold_slack_ns,0.00364
+rcl_top,hold_slack_ns,0.002757
 rcl_top,max_delays_ns,11.65
 rcl_top,period_ns,1
-rcl_top,power_mw,169.83
-rcl_top,setup_slack_ns,-0.05732
+rcl_top,power_mw,169.028
+rcl_top,setup_slack_ns,0.00276
 rcl_top,synth_cells,23124
 rcl_top,timed_endpoints,45146
-rcl_top,wire_length_um,2.78208e+06
+rcl_top,wire_length_um,2.70972e+06
