@@ -5,9 +5,10 @@ Shrew-RCL is handed to the chip as one hard block, ``rcl_top``, which contains i
 The chip places it once for each ingress pipeline, supplies it through its M7 supply pins, drives its ten clock pins, and meets the budgets below at the signal pins.
 Behaviour at the pins is given in the Shrew-RCL interface, and this document does not repeat it.
 
-The committed layout is build ``r15`` of run ``r15_closure``.
-Every figure below comes from that layout unless another build is named.
-The last whole sign-off of the top ran on build ``r18``, which differs from ``r15`` only by one more M6 supply pair along the north edge (run ``r15_closure``).
+The committed layout is build ``r21`` of run ``r17_release``.
+It is identical to build ``r15`` of run ``r15_closure`` up to the global routes and differs only in the hold buffers that the repair on the extracted routes adds, so the clock, pin, outline and view figures of ``r15`` below hold for it.
+Figures are from build ``r15`` unless another build is named.
+The release sign-off of both levels ran on build ``r21`` from a clean clone (run ``r17_release``).
 The block is **not signed off**, and the items that are still open are listed at the end.
 The SRAM macros have typical-only timing and power views, so every figure that rests on them is marked as an estimate.
 
@@ -163,18 +164,18 @@ The drop in the chip up to the M7 pins comes on top of these figures.
      - 1%
      - 0.35% on VDD, 0.33% on VSS
      - ``r15_closure``
-   * - Top, from the M7 pins, partitions drawing no current
+   * - Top, from the M7 pins, worst spot
      - 2%
      - 3.54% on VDD, 3.68% on VSS, at a clock buffer in the top row of bank 2's channel
-     - ``r15_closure`` (build ``r15``)
-   * - Top, from the M7 pins, partitions drawing their 7.0 mW each
+     - ``r17_release`` (build ``r21``)
+   * - Top, from the M7 pins, at the partitions' supply nodes
      - 2%
-     - 3.34% on VDD, 3.39% on VSS, at the supply node of ``u_port5``
-     - ``r15_closure`` (build ``r18``)
+     - 3.34% on VDD, 3.39% on VSS, at the node of ``u_port5``
+     - ``r17_release`` (build ``r21``)
 
-The partitions drew no current in the analysis of build ``r15``, and the cause was not found, so the committed layout has no drop figure at its partitions.
-In build ``r18`` a cell inside partition 5 can see up to 3.34% + 0.35% = 3.69% on VDD and 3.39% + 0.33% = 3.72% on VSS, if the worst spots of the two levels coincide.
-The chip should therefore allow the block up to 3.7% of the supply, not the planned 3%, until the grid of the top is mended.
+Sign-off draws each partition's 7.0 mW at one node of its supply pins.
+A cell inside partition 5 can therefore see up to 3.34% + 0.35% = 3.69% on VDD and 3.39% + 0.33% = 3.72% on VSS, if the worst spots of the two levels coincide.
+The chip should allow the block up to 3.7% of the supply, not the planned 3%, until the grid of the top is mended.
 The figures of the top are estimates, since they rest on the power of the memories.
 
 Clocks
@@ -519,7 +520,7 @@ For the whole block the same comparison gives the figures below, next to the fig
 
 The worst setup paths at TT and FF start at ``ret_data``, and the worst hold path of the views at FF starts at ``tm_in_data``.
 Both move because the views take the ``core_clk`` budgets from the mean of the registers of the top alone, which is 18.5 ps (SS), 10.5 ps (TT) and 6.6 ps (FF) earlier than the mean over the whole block.
-The sign-off timer reads the three ``ret_data`` inputs that set its FF hold figure about 6 ps tighter than the router does (run ``r15_closure``).
+The sign-off timer reads the three ``ret_data`` inputs that set its FF hold figure about 6 ps tighter than the router does (run ``r15_closure``), so build ``r21`` pads hold to 10 ps on the extracted routes, and its sign-off reads +2.8 ps at FF (run ``r17_release``).
 Paths through the SRAMs are estimates in every column, since their views are typical only.
 
 The views of the top for the chip have not yet been compared with flat timing.
@@ -528,7 +529,7 @@ They fold in the insertion delays of section Clocks in the same way, which is ex
 Open items
 ----------
 
-These items stand in ``signoff/pending`` or in run ``r15_closure`` and affect the chip.
+These items stand in ``signoff/pending`` or in runs ``r15_closure`` and ``r17_release`` and affect the chip.
 
 .. list-table::
    :header-rows: 1
@@ -536,15 +537,12 @@ These items stand in ``signoff/pending`` or in run ``r15_closure`` and affect th
    * - Item
      - Figure
      - Run
-   * - Hold at FF on three return-stream inputs in sign-off
-     - −0.85 ps (``ret_data[318]`` and two more)
-     - ``r15_closure``
    * - Setup margin of the top
-     - +2.6 ps at SS in sign-off, while build ``r18`` missed by 57.3 ps on the broadcast into partition 0
-     - ``r15_closure``
+     - +2.8 ps in sign-off, while build ``r18`` missed by 57.3 ps on the broadcast into partition 0
+     - ``r17_release``, ``r15_closure``
    * - Static drop of the top
-     - 3.54% on VDD and 3.68% on VSS against its 2% share, with the partitions drawing no current
-     - ``r15_closure``
+     - 3.54% on VDD and 3.68% on VSS against its 2% share, with the partitions drawing their 7.0 mW each
+     - ``r17_release``
    * - The placement check of the sign-off stops on the routed top (a fault of the command)
      - no verdict, while the placement and supply checks of the router pass
      - ``r15_closure``
@@ -554,9 +552,6 @@ These items stand in ``signoff/pending`` or in run ``r15_closure`` and affect th
    * - Aspect of the outline
      - 2.24:1 against about 3:1
      - ``r08_top_route``
-   * - No whole sign-off, DRC or netlist simulation of build ``r15``
-     - those of build ``r18`` pass, apart from the setup, drop, area and placement items above
-     - ``r15_closure``
    * - Scan capture
      - not simulated
      -
