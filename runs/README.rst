@@ -199,3 +199,23 @@ The record of each run is in the file of the same name.
      - n/a
      - n/a
      - n/a
+   * - ``r17_release``
+     - rcl_port
+     - release sign-off from a clean clone: SIGNOFF PASS
+     - \+78.9
+     - 0
+     - \+6.3 (FF)
+     - n/a
+     - 0
+     - 11,757 (65.6%)
+     - 51,909
+   * - ``r17_release``
+     - rcl_top
+     - GDS (build ``r21``), whole sign-off from a clean clone: SIGNOFF OPEN (placement, ir, goals); release run: SIGNOFF FAIL on the same three
+     - \+2.8 (sign-off), +1.6 (flow's report)
+     - 0
+     - \+2.8 (FF, sign-off)
+     - n/a
+     - 0 (DRC and LVS pass)
+     - 7,717 own
+     - 59,334
