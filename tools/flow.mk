@@ -1,5 +1,7 @@
 # OpenROAD-flow-scripts run by laypnr on the gatesyn netlists, each level in
-# build/flow/<level>, up to placement and its timing repair.
+# build/flow/<level>. The clock tree starts from 3_place.odb, so that is the
+# placement that CI judges; the flow's side stage of timing repair after
+# placement is not run, since nothing downstream reads it.
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR ?= build
@@ -78,11 +80,10 @@ port_floorplan: $(PORT_RESULTS)/1_2_yosys.v $(PORT_RESULTS)/1_2_yosys.sdc
 	$(call FLOW_DEF,$(PORT_RESULTS)/2_floorplan.odb,$(PORT_RESULTS)/2_floorplan.def)
 
 port_place: port_floorplan
-	$(PORT_ORFS) place place_repair_timing
-	$(call FLOW_DEF,$(PORT_RESULTS)/3_place.odb,$(PORT_RESULTS)/3_place.def)
-	$(call FLOW_DEF,$(PORT_RESULTS)/3_6_place_repair_timing.odb,$(PORT_RESULTS)/3_6_place_repair_timing.def,$(PORT_RESULTS)/3_6_place_repair_timing.v)
-	$(call FLOW_PICTURE,$(PORT_RESULTS)/3_6_place_repair_timing.def,$(PORT_WORK)/rcl_port_place.png,$(ASAP7_LEFS))
-	$(call FLOW_TIMING,$(PORT_RESULTS)/3_6_place_repair_timing.odb,$(PORT_RESULTS)/3_place.sdc,$(SS_LIBS),$(PORT_WORK)/placed_timing.rpt)
+	$(PORT_ORFS) place
+	$(call FLOW_DEF,$(PORT_RESULTS)/3_place.odb,$(PORT_RESULTS)/3_place.def,$(PORT_RESULTS)/3_place.v)
+	$(call FLOW_PICTURE,$(PORT_RESULTS)/3_place.def,$(PORT_WORK)/rcl_port_place.png,$(ASAP7_LEFS))
+	$(call FLOW_TIMING,$(PORT_RESULTS)/3_place.odb,$(PORT_RESULTS)/3_place.sdc,$(SS_LIBS),$(PORT_WORK)/placed_timing.rpt)
 	grep -A1 "^worst slack" $(PORT_WORK)/placed_timing.rpt
 
 # views of the placed partition, which CI's early check of the top reads,
@@ -97,7 +98,7 @@ port_abstract: port_place
 
 # one corner a session, since with several loaded the fast view takes the
 # slow corner's clock-to-output
-PORT_VIEW = FLOW_ODB=$(PORT_RESULTS)/3_6_place_repair_timing.odb FLOW_SDC=$(PORT_VIEWS)/rcl_port.views.sdc \
+PORT_VIEW = FLOW_ODB=$(PORT_RESULTS)/3_place.odb FLOW_SDC=$(PORT_VIEWS)/rcl_port.views.sdc \
 	  FLOW_VIEWS=$(PORT_VIEWS) FLOW_LIBS='$(2)' FLOW_VIEW_CORNER=$(1) FLOW_WRITE_LEF=$(3) FLOW_HOME=$(FLOW_HOME) \
 	  $(LAYPNR) -exit -threads $(FLOW_THREADS) $(CURDIR)/flow/rcl_port/abstract.tcl > $(PORT_VIEWS)/abstract_$(1).log
 
@@ -122,12 +123,11 @@ top_floorplan: port_routed_abstract $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_
 	$(call FLOW_DEF,$(TOP_RESULTS)/2_floorplan.odb,$(TOP_RESULTS)/2_floorplan.def)
 
 top_place: top_floorplan
-	$(TOP_ORFS) place place_repair_timing
-	$(call FLOW_DEF,$(TOP_RESULTS)/3_place.odb,$(TOP_RESULTS)/3_place.def)
-	$(call FLOW_DEF,$(TOP_RESULTS)/3_6_place_repair_timing.odb,$(TOP_RESULTS)/3_6_place_repair_timing.def,$(TOP_RESULTS)/3_6_place_repair_timing.v)
-	$(call FLOW_PICTURE,$(TOP_RESULTS)/3_6_place_repair_timing.def,$(TOP_WORK)/rcl_top_place.png,$(ASAP7_LEFS) $(MACRO_LEFS) $(PORT_ROUTED_VIEWS)/rcl_port.lef)
-	$(call FLOW_PICTURE,$(TOP_RESULTS)/3_6_place_repair_timing.def,$(TOP_WORK)/rcl_top_place_band.png,$(ASAP7_LEFS) $(MACRO_LEFS) $(PORT_ROUTED_VIEWS)/rcl_port.lef,240 190 480 360.99)
-	$(call FLOW_TIMING,$(TOP_RESULTS)/3_6_place_repair_timing.odb,$(TOP_RESULTS)/3_place.sdc,$(SS_LIBS) $(MACRO_SS_LIBS) $(PORT_ROUTED_VIEWS)/rcl_port_ss.lib,$(TOP_WORK)/placed_timing.rpt)
+	$(TOP_ORFS) place
+	$(call FLOW_DEF,$(TOP_RESULTS)/3_place.odb,$(TOP_RESULTS)/3_place.def,$(TOP_RESULTS)/3_place.v)
+	$(call FLOW_PICTURE,$(TOP_RESULTS)/3_place.def,$(TOP_WORK)/rcl_top_place.png,$(ASAP7_LEFS) $(MACRO_LEFS) $(PORT_ROUTED_VIEWS)/rcl_port.lef)
+	$(call FLOW_PICTURE,$(TOP_RESULTS)/3_place.def,$(TOP_WORK)/rcl_top_place_band.png,$(ASAP7_LEFS) $(MACRO_LEFS) $(PORT_ROUTED_VIEWS)/rcl_port.lef,240 190 480 360.99)
+	$(call FLOW_TIMING,$(TOP_RESULTS)/3_place.odb,$(TOP_RESULTS)/3_place.sdc,$(SS_LIBS) $(MACRO_SS_LIBS) $(PORT_ROUTED_VIEWS)/rcl_port_ss.lib,$(TOP_WORK)/placed_timing.rpt)
 	grep -A1 "^worst slack" $(TOP_WORK)/placed_timing.rpt
 
 # floorplan and scan targets of the placed levels
@@ -135,11 +135,11 @@ FLOORPLAN_CHECK = python3 scripts/check_floorplan.py
 check_floorplan: check_floorplan_port check_floorplan_top
 
 check_floorplan_port:
-	$(FLOORPLAN_CHECK) --level rcl_port --def $(PORT_RESULTS)/3_6_place_repair_timing.def \
+	$(FLOORPLAN_CHECK) --level rcl_port --def $(PORT_RESULTS)/3_place.def \
 	  --config flow/rcl_port/config.mk --lef $(ASAP7_LEFS)
 
 check_floorplan_top:
-	$(FLOORPLAN_CHECK) --level rcl_top --def $(TOP_RESULTS)/3_6_place_repair_timing.def \
+	$(FLOORPLAN_CHECK) --level rcl_top --def $(TOP_RESULTS)/3_place.def \
 	  --config flow/rcl_top/config.mk --lef $(ASAP7_LEFS) $(MACRO_LEFS) $(PORT_ROUTED_VIEWS)/rcl_port.lef
 
 # the bad case must fail for these reasons, and not by a crash
@@ -162,7 +162,7 @@ flow_clean:
 .PHONY: port_checks
 port_checks: port_place
 	FLOW_CHECK_REPORT=$(PORT_WORK)/check_setup.rpt FLOW_LIBS='$(SS_LIBS)' \
-	  FLOW_ODB=$(PORT_RESULTS)/3_6_place_repair_timing.odb FLOW_SDC=$(PORT_RESULTS)/3_place.sdc \
+	  FLOW_ODB=$(PORT_RESULTS)/3_place.odb FLOW_SDC=$(PORT_RESULTS)/3_place.sdc \
 	  $(LAYPNR) -exit -threads $(FLOW_THREADS) $(CURDIR)/flow/common/check_placed.tcl > $(PORT_WORK)/check_placed.log 2>&1 \
 	  || (tail -20 $(PORT_WORK)/check_placed.log; exit 1)
 	grep -F "placed check: pass" $(PORT_WORK)/check_placed.log
