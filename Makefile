@@ -110,12 +110,12 @@ ci-flow: port_place port_checks
 
 # the last netlist of that flow against the RTL
 ci-equivalence: port_place
-	$(MAKE) equivalence-rcl_port EQ_SCAN=1 EQ_NETLIST_rcl_port=$(PORT_RESULTS)/3_6_place_repair_timing.v
+	$(MAKE) equivalence-rcl_port EQ_SCAN=1 EQ_NETLIST_rcl_port=$(PORT_RESULTS)/3_place.v
 
 # constraints and taps before routing, on the placed partition and on the top
 # the top reads the placed partition's views there
 ci-early: port_place port_abstract synth-rcl_top
-	$(SIGNOFF) run signoff/rcl_port.toml --early $(PORT_RESULTS)/3_6_place_repair_timing.def --out $(BUILD_DIR)/signoff/early_rcl_port
+	$(SIGNOFF) run signoff/rcl_port.toml --early $(PORT_RESULTS)/3_place.def --out $(BUILD_DIR)/signoff/early_rcl_port
 	$(SIGNOFF) run signoff/rcl_top.toml --early $(BUILD_DIR)/rcl_top/synth/rcl_top.v -D port_views=$(PORT_VIEWS) \
 	  --out $(BUILD_DIR)/signoff/early_rcl_top
 
@@ -125,7 +125,7 @@ ci-floorplan: check_floorplan_port check_floorplan_bad
 ci-logic: port_place
 	rm -rf $(BUILD_DIR)/signoff/logic_rcl_port
 	$(SIGNOFF) run signoff/rcl_port.toml --only crossings,structure -j $(SIGNOFF_THREADS) \
-	  -D def=$(PORT_RESULTS)/3_6_place_repair_timing.def --out $(BUILD_DIR)/signoff/logic_rcl_port
+	  -D def=$(PORT_RESULTS)/3_place.def --out $(BUILD_DIR)/signoff/logic_rcl_port
 
 ci: ci-bench parser_check_bad ci-regs ci-flow ci-equivalence ci-early ci-floorplan ci-logic
 

@@ -238,7 +238,7 @@ The fences and the bus pins sit low in the band, so that the bus between the sta
 A fence also keeps other cells out, so no second fence is placed beside it, and the rows next to each strip stay open for the buffers between the pins and the flops.
 The placer puts the read capture under bank 2, about 450 from partition 0's broadcast pins, which makes the broadcast to partition 0 the longest path after the gather.
 A fence just west of the centre would bring it within about 390 of every partition, but a fence over the whole belt pushed the gather's buffers around its edge (run ``r13_top_gather``), so the capture is not fenced.
-The bus between the stages is about 770 long and is buffered again in one pass after the timing repair, because successive repairs leave it with clusters of small buffers.
+The bus between the stages is about 770 long and is buffered by the design repair of the placement and the timing repair after the clock tree.
 
 Buses along the partition row
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

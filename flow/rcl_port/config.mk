@@ -27,8 +27,6 @@ export PLACE_DENSITY = 0.66
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export TNS_END_PERCENT = 100
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/common/dont_use.tcl
-export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/common/repair_slew.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/rcl_port/cts.tcl

@@ -46,8 +46,6 @@ export PLACE_DENSITY ?= 0.45
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT ?= 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export TNS_END_PERCENT = 100
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/rcl_top/pre_repair.tcl
-export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/rcl_top/repair_bus.tcl
 
 # clock tree
 export TOP_BUS_HOOK = $(PROJECT_DIR)/tools/rcl_top_buses.tcl
