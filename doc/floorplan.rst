@@ -260,7 +260,7 @@ Of the 576 bits, 573 are rebuilt, and three bits of ``out_meta`` whose cone is n
 The nets of the three buses, with every repeater net behind them, are held to M4 to M7.
 Over the partitions they can then use only M6, and in the belt they leave M2 to the bank logic and the pins.
 The repairs are also kept from buffering nets into or over the partitions against crosstalk, which no limit asks for.
-With both settings the placed top has about half the buffers that the repairs otherwise add (13,572 against 27,023).
+With both settings the placed top had about half the buffers that the repairs otherwise add (13,572 against 27,023 in run ``r05_top_groute``).
 
 Channels
 ~~~~~~~~
@@ -536,8 +536,10 @@ The top's scan ports are on the west edge, so its chains are cut into horizontal
 Placement results
 -----------------
 
-Timing is read at the slow corner (SS, 0.63 V, 100 C) after placement and timing repair, with estimated wires, the scan flops in place, 5% derates, the specified setup uncertainty and ideal clocks.
-The top is timed against a view of the placed partition, so its figures are estimates until the routed partition's views replace it.
+Timing is read at the slow corner (SS, 0.63 V, 100 C) on the placement that the clock tree starts from, with estimated wires, the scan flops in place, 5% derates, the specified setup uncertainty and ideal clocks.
+That placement has had only the design repair (slew, capacitance and the long wires), since timing is first repaired after the clock tree.
+The figures are those of build ``r21`` (run ``r18_chain_grid``), and cell area and utilization are the floorplan check's.
+The top is timed against the routed partition's view.
 The SRAM views are typical only.
 
 .. list-table::
@@ -551,22 +553,23 @@ The SRAM views are typical only.
      - TNS (ps)
      - Worst path
    * - ``rcl_port``
-     - 44,090
-     - 10,792
-     - 60.2%
-     - +80.1
+     - 44,355
+     - 10,780
+     - 60.1%
+     - +117.7
      - 0
-     - ``u_rx_fifo.rd_select[38]`` to ``u_rx_fifo.word_data[21]``
+     - the output register to ``out_data[362]``
    * - ``rcl_top``
-     - 48,957
-     - 6,070
-     - 6.9%
-     - +10.5
-     - 0
-     - ``u_port0`` to ``u_arbiter.prs_data[450]``, through the seven stages of the gather chain
+     - 49,033
+     - 5,896
+     - 5.7%
+     - −235.1
+     - −10,803
+     - ``u_arbiter.credits[8]``, the credit count of the grant loop
 
 The top meets its slew, capacitance and fanout limits after placement.
-Of its 48,957 cells, 13,572 are buffers, most of them on the broadcast, the gather and the traffic manager bus.
+Of its 49,033 cells, 14,363 are buffers, most of them on the broadcast, the gather and the traffic manager bus.
+The grant loop misses with ideal clocks before any timing repair, and the repair after the clock tree closes it (+172 ps on the extracted routes of build ``r21``).
 
 On the global routes of the trial the same paths are timed with the routed wire, and the top misses by up to 561 ps (TNS -410 ns), on the broadcast, the gather and the traffic manager bus.
 Their routed nets carry about twice the capacitance of the placement's estimate, so the repair after global routing must rebuffer them, and the top's placed figures hold only once it does.
