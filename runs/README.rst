@@ -219,3 +219,23 @@ The record of each run is in the file of the same name.
      - 0 (DRC and LVS pass)
      - 7,717 own
      - 59,334
+   * - ``r18_chain_grid``
+     - rcl_port
+     - placement that is routed (``3_place``), rebuilt identical to build ``r21`` through GDS
+     - \+117.7
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 10,780
+     - 44,355
+   * - ``r18_chain_grid``
+     - rcl_top
+     - GDS with a new grid (builds ``r22`` to ``r26``); best ``r26``: sign-off's slack group passes, own clock and flat timing targets fail; not committed
+     - \+0.2 (``r26``, sign-off), −92.6 to +3.4 (flow's reports)
+     - 0 (``r26``)
+     - \+9.5 (``r26``, FF, sign-off)
+     - n/a
+     - not run
+     - 7,754 own (``r26``)
+     - 61,317
