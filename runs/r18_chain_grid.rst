@@ -13,10 +13,10 @@ The timing repair after placement wrote ``3_6_place_repair_timing.odb`` beside i
 Two hooks of that side stage never reached a routed layout either: the partition's slew repair and the top's rebuffering of the traffic manager bus, which the floorplan document described as part of the top.
 
 The side stage is no longer run, and every check of the placed levels now reads ``3_place``.
-Nothing downstream changed: the partition rebuilt with this change (build ``r22``) is identical to that of build ``r21`` from ``3_place.odb`` through ``6_final.def``, its netlist and its three timing views (same checksums), so the sign-off figures of run ``r17_release`` stand.
+Nothing downstream changed: the partition rebuilt with this change (build ``r22``) is identical to that of build ``r21`` from ``3_place.odb`` through ``6_final.def``, its netlist and its three timing views, and the top rebuilt from the committed files (build ``r28``) is identical to build ``r21`` from the floorplan through ``6_final.odb``, its DEF, netlist and SPEF (same checksums), so the sign-off figures of run ``r17_release`` stand.
 ``.ci/run`` passed 8 of 8 steps on a fresh clone of commit ``b611f8e`` with an empty environment, in about 20 minutes.
 
-The placed figures change because they are now read before any timing repair:
+The placed figures change because they are now read before any timing repair (the repaired placement's figures are those that the floorplan document gave until this run):
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ The placed figures change because they are now read before any timing repair:
 Static drop: where the current climbs
 -------------------------------------
 
-Seven further grids were analysed on the routed top of build ``r18`` as in run ``r17_release`` (the router's grid generator, sign-off's layer and via resistances, the instance powers of that build's whole sign-off with each partition at 7.0 mW).
+Six further grids were analysed on the routed top of build ``r18`` as in run ``r17_release`` (the router's grid generator, sign-off's layer and via resistances, the instance powers of that build's whole sign-off with each partition at 7.0 mW).
 
 .. list-table::
    :header-rows: 1
@@ -166,6 +166,31 @@ The same column holds the clock pin of bank 1's upper macro, which arrived 43 ps
 Why that one column's tree is slow was not found.
 It is not the grid alone: the same column came out at 509 ps in build ``r22`` and at 515 ps in build ``r24``, which has the grid of ``r23`` and differs only in the offsets given to the tree builder.
 The whole sign-off of ``r26`` was stopped after its partition groups once these checks had failed.
+
+The committed top has little slack at both ends of the partition row.
+Measured on build ``r21`` with the flow's extraction at SS, the worst path into and out of each partition is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Broadcast in (ps)
+     - Gather out (ps)
+   * - ``u_port0``
+     - \+1.6
+     - \+4.0
+   * - ``u_port1``
+     - \+90.0
+     - \+55.9
+   * - ``u_port2`` to ``u_port5``
+     - \+203.3 to +470.2
+     - \+222.2 to +430.3
+   * - ``u_port6``
+     - \+166.2
+     - \+122.3
+   * - ``u_port7``
+     - \+96.9
+     - \+2.0
 
 Each build moved the placement of the whole band, and the broadcast into partition 0, the gather from partitions 0 and 7, the return-stream inputs and in the end the clock tree each took the miss in turn.
 The grid is therefore not committed.
