@@ -40,7 +40,7 @@ The placed figures change because they are now read before any timing repair (th
 Static drop: where the current climbs
 -------------------------------------
 
-Six further grids were analysed on the routed top of build ``r18`` as in run ``r17_release`` (the router's grid generator, sign-off's layer and via resistances, the instance powers of that build's whole sign-off with each partition at 7.0 mW).
+Seven further grids were analysed on the routed top of build ``r18`` as in run ``r17_release`` (the router's grid generator, sign-off's layer and via resistances, the instance powers of that build's whole sign-off with each partition at 7.0 mW).
 
 .. list-table::
    :header-rows: 1
@@ -77,9 +77,14 @@ Six further grids were analysed on the routed top of build ``r18`` as in run ``r
      - 0.93%
      - 1.00%
      - the belt (429, 239); partition 5's node
+   * - committed M6 with M5 pairs every 5.4 and no halo
+     - 3.34%
+     - 3.39%
+     - the partitions' nodes
 
 Moving the M6 pairs up by 9.072 puts one pair 2.5 under the macros' lower edge and another along the core's north edge, the two places where rows were up to 10 from the nearest pair, and uses no more tracks.
-It also puts a pair across the middle of each partition, where sign-off draws the partition's current.
+It also puts a pair across the middle of each partition, where sign-off draws the partition's current, and without that move the partitions' nodes stay at 3.34% and 3.39% whatever the M5 straps do.
+That part of the gain therefore rests on how sign-off models a partition (its whole current at one node) rather than on the partitions' real current, which enters along their M5 pins.
 
 The remaining drop is in the M5 straps.
 The memories' grid keeps the top's grid 1.0 away from each macro, and the generator then ends the top's M5 straps below the macros' halo.
