@@ -529,7 +529,7 @@ They fold in the insertion delays of section Clocks in the same way, which is ex
 Open items
 ----------
 
-These items stand in ``signoff/pending`` or in runs ``r15_closure`` and ``r17_release`` and affect the chip.
+These items stand in ``signoff/pending`` or in runs ``r15_closure``, ``r17_release`` and ``r18_chain_grid`` and affect the chip.
 
 .. list-table::
    :header-rows: 1
@@ -541,8 +541,8 @@ These items stand in ``signoff/pending`` or in runs ``r15_closure`` and ``r17_re
      - +2.8 ps in sign-off, while build ``r18`` missed by 57.3 ps on the broadcast into partition 0
      - ``r17_release``, ``r15_closure``
    * - Static drop of the top
-     - 3.54% on VDD and 3.68% on VSS against its 2% share, with the partitions drawing their 7.0 mW each
-     - ``r17_release``
+     - 3.54% on VDD and 3.68% on VSS against its 2% share, with the partitions drawing their 7.0 mW each; the cause is located in the M5 and M6 straps of the band, and the grid that removes it is not committed because the tops built with it missed other targets
+     - ``r17_release``, ``r18_chain_grid``
    * - The placement check of the sign-off stops on the routed top (a fault of the command)
      - no verdict, while the placement and supply checks of the router pass
      - ``r15_closure``
