@@ -141,6 +141,68 @@ view_accuracy: $(VIEW_SESSIONS)
 	$(call TARGET_RUN,view_accuracy.py --level rcl_top --corners $(VIEW_CORNERS) \
 	  --sessions $(addprefix $(VIEW_BUILD)/,$(VIEW_NAMES)),$(TARGETS_BUILD)/rcl_top/view_accuracy.txt)
 
+# the top's own views against flat timing of the routed top
+# One session per form and corner, as for the partition's views. The view
+# form times a netlist with the view as its one instance, built from the view.
+# TOP_VIEW_LATENCY=reference counts the budgets from the reference registers
+# of the clock report instead of the insertion at the view's clock pins.
+TARGET_TOP_VIEWS ?= $(BUILD_DIR)/handoff
+TOP_VIEW_FORMS := view flat
+TOP_VIEW_NAMES := $(foreach corner,$(VIEW_CORNERS),$(foreach form,$(TOP_VIEW_FORMS),$(form)_$(corner)))
+TOP_VIEW_SESSIONS := $(addprefix top_view_session_,$(TOP_VIEW_NAMES))
+TOP_VIEW_LATENCY ?= view
+TOP_VIEW_BUILD := $(TARGETS_BUILD)/rcl_top/top_view_accuracy/$(TOP_VIEW_LATENCY)
+
+# form, corner, output stem, constraints, settings
+TOP_VIEW_SESSION = mkdir -p $(dir $(3)) && rm -f $(3).rpt $(3).ports.csv && \
+  TARGET_FORM=$(1) TARGET_CORNER=$(2) TARGET_REPORT=$(3).rpt TARGET_PORTS=$(3).ports.csv TARGET_SDC=$(4) $(5) \
+  $(LAYPNR) -exit -threads $(TARGET_THREADS) $(CURDIR)/scripts/targets/top_view_session.tcl > $(3).log 2>&1; \
+  status=$$?; grep "^top view session:" $(3).log; test $$status -eq 0
+
+# view and clock report of one corner, output stem
+TOP_VIEW_WRAPPER = $(TARGET_CHECK)/view_wrapper.py --liberty $(1) --cell rcl_top --module rcl_top_view --out $(3).wrapper.v
+TOP_VIEW_VIEW = TARGET_LIBS='$(TARGET_LIBS_$(1))' TARGET_VIEW=$(2) TARGET_CLOCKS=$(3) TARGET_LATENCY=$(TOP_VIEW_LATENCY) \
+  TARGET_WRAPPER=$(4).wrapper.v TARGET_WRAPPER_MODULE=rcl_top_view
+TOP_VIEW_FLAT = TARGET_LIBS='$(TARGET_LIBS_$(1)) $(MACRO_SS_LIBS)' TARGET_PARTITIONS='$(TARGET_PARTITIONS)' \
+  TARGET_NETLIST=$(TARGET_TOP_NETLIST) TARGET_SPEF=$(TARGET_TOP_SPEF) \
+  TARGET_PARTITION_NETLIST=$(TARGET_PORT_NETLIST) TARGET_PARTITION_SPEF=$(TARGET_PORT_SPEF)
+
+.PHONY: $(TOP_VIEW_SESSIONS) top_view_accuracy top_view_accuracy_bad
+$(addprefix top_view_session_view_,$(VIEW_CORNERS)): top_view_session_view_%:
+	mkdir -p $(TOP_VIEW_BUILD)
+	$(call TOP_VIEW_WRAPPER,$(TARGET_TOP_VIEWS)/rcl_top_func_$*.lib,,$(TOP_VIEW_BUILD)/view_$*)
+	$(call TOP_VIEW_SESSION,view,$*,$(TOP_VIEW_BUILD)/view_$*,constraints/rcl_top.func.sdc,\
+	  $(call TOP_VIEW_VIEW,$*,$(TARGET_TOP_VIEWS)/rcl_top_func_$*.lib,$(TARGET_TOP_VIEWS)/rcl_top_func_$*.clocks.txt,$(TOP_VIEW_BUILD)/view_$*))
+
+$(addprefix top_view_session_flat_,$(VIEW_CORNERS)): top_view_session_flat_%:
+	$(call TOP_VIEW_SESSION,flat,$*,$(TOP_VIEW_BUILD)/flat_$*,constraints/rcl_top.func.sdc,$(call TOP_VIEW_FLAT,$*))
+
+top_view_accuracy: $(TOP_VIEW_SESSIONS)
+	$(call TARGET_RUN,top_view_accuracy.py --corners $(VIEW_CORNERS) \
+	  --sessions $(addprefix $(TOP_VIEW_BUILD)/,$(TOP_VIEW_NAMES)),$(TARGETS_BUILD)/rcl_top/top_view_accuracy_$(TOP_VIEW_LATENCY).txt)
+
+# The SS view loses the arcs of ret_valid, which must then fail as a port
+# without a view figure, and a report cut short must stop the comparison.
+TOP_VIEW_BAD := tests/cases/top_view_accuracy_bad
+TOP_VIEW_BAD_BUILD := $(TARGETS_BUILD)/bad/top_view_accuracy
+TOP_VIEW_BAD_RUN = $(TARGET_CHECK)/top_view_accuracy.py --corners ss --sessions $(TOP_VIEW_BAD_BUILD)/$(1) $(TOP_VIEW_BUILD)/flat_ss \
+  > $(TOP_VIEW_BAD_BUILD)/$(1).txt; test $$? -eq $(2)
+
+top_view_accuracy_bad: top_view_session_flat_ss
+	mkdir -p $(TOP_VIEW_BAD_BUILD)
+	$(PYTHON) $(TOP_VIEW_BAD)/remove_arcs.py --liberty $(TARGET_TOP_VIEWS)/rcl_top_func_ss.lib --pin ret_valid \
+	  --out $(TOP_VIEW_BAD_BUILD)/rcl_top_func_ss.lib
+	$(call TOP_VIEW_WRAPPER,$(TOP_VIEW_BAD_BUILD)/rcl_top_func_ss.lib,,$(TOP_VIEW_BAD_BUILD)/no_arcs)
+	$(call TOP_VIEW_SESSION,view,ss,$(TOP_VIEW_BAD_BUILD)/no_arcs,constraints/rcl_top.func.sdc,\
+	  $(call TOP_VIEW_VIEW,ss,$(TOP_VIEW_BAD_BUILD)/rcl_top_func_ss.lib,$(TARGET_TOP_VIEWS)/rcl_top_func_ss.clocks.txt,$(TOP_VIEW_BAD_BUILD)/no_arcs))
+	$(call TOP_VIEW_BAD_RUN,no_arcs,1)
+	grep -F "ret_valid, ret_data, ret_meta (in) setup: ret_valid has no figure in the view form: FAIL" $(TOP_VIEW_BAD_BUILD)/no_arcs.txt
+	grep -F "ret_valid, ret_data, ret_meta (in) hold: ret_valid has no figure in the view form: FAIL" $(TOP_VIEW_BAD_BUILD)/no_arcs.txt
+	head -n -1 $(TOP_VIEW_BAD_BUILD)/no_arcs.rpt > $(TOP_VIEW_BAD_BUILD)/truncated.rpt
+	cp $(TOP_VIEW_BAD_BUILD)/no_arcs.ports.csv $(TOP_VIEW_BAD_BUILD)/truncated.ports.csv
+	$(call TOP_VIEW_BAD_RUN,truncated,2)
+	grep -F "truncated.rpt is incomplete" $(TOP_VIEW_BAD_BUILD)/truncated.txt
+
 # cell mix and outline of each level
 CELL_MIX = mkdir -p $(TARGETS_BUILD)/$(1) && \
   $(call TARGET_RUN,cell_mix.py --level $(1) --figure $(2) --def $(3) --lef $(TARGET_LEFS),$(TARGETS_BUILD)/$(1)/$(2).txt)
