@@ -523,8 +523,117 @@ Both move because the views take the ``core_clk`` budgets from the mean of the r
 The sign-off timer reads the three ``ret_data`` inputs that set its FF hold figure about 6 ps tighter than the router does (run ``r15_closure``), so build ``r21`` pads hold to 10 ps on the extracted routes, and its sign-off reads +2.8 ps at FF (run ``r17_release``).
 Paths through the SRAMs are estimates in every column, since their views are typical only.
 
-The views of the top for the chip have not yet been compared with flat timing.
-They fold in the insertion delays of section Clocks in the same way, which is exact for chip paths timed with propagated clocks, while a chip check that ignores clock latency will be off by about those delays.
+The top's own views, with which the chip times the block, were compared with flat timing of the routed top by ``make top_view_accuracy``, on build ``r21`` of the release clone of run ``r17_release``, in run ``r18_chain_grid``.
+At every port with a functional budget, the flat form times the routed top with the partitions flat, the functional constraints and propagated clocks, and the view form times the same budgets against the view of that corner alone, as the one instance of a netlist.
+In the view form the ``core_clk`` and ``apb_clk`` budgets are launched and captured by a clock whose late and early latency is the insertion that the view gives at its clock pin, and the ``rx_clk`` budgets count from the clock pin, as the view's clock report says.
+Each figure is the range over an interface of flat slack less view slack, so a negative figure means that the view is optimistic.
+Every budgeted port has a figure in both forms except 38 that reach no register in either (``apb_penable``, ``apb_paddr[1:0]``, ``apb_pwdata[31:1]`` and ``ret_meta[63:60]``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Check
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``mac*`` (in, ``rx_clk``)
+     - setup
+     - −299.7 to −299.6
+     - −219.6 to −219.5
+     - −176.4 to −176.3
+   * -
+     - hold
+     - +247.2 to +247.4
+     - +184.8 to +185.0
+     - +148.8 to +149.0
+   * - ``ret_valid``, ``ret_data``, ``ret_meta`` (in)
+     - setup
+     - +25.1 to +27.6
+     - +19.9 to +22.9
+     - +18.5 to +21.7
+   * -
+     - hold
+     - +59.7 to +65.4
+     - +37.8 to +43.4
+     - +27.3 to +32.5
+   * - ``ret_ready`` (out)
+     - setup
+     - +42.9
+     - +26.6
+     - +19.1
+   * -
+     - hold
+     - +5.6
+     - +4.5
+     - +6.0
+   * - ``prs_credit`` (in)
+     - setup
+     - +25.4
+     - +20.4
+     - +19.1
+   * -
+     - hold
+     - +63.2
+     - +41.5
+     - +30.7
+   * - ``prs_*`` (out)
+     - setup
+     - +44.4 to +60.7
+     - +27.8 to +40.5
+     - +20.2 to +30.7
+   * -
+     - hold
+     - +7.0 to +22.8
+     - +5.8 to +18.2
+     - +7.2 to +17.4
+   * - ``tm_in_*`` (in)
+     - setup
+     - +25.3 to +26.0
+     - +19.9 to +20.6
+     - +18.4 to +19.1
+   * -
+     - hold
+     - +64.2 to +65.3
+     - +42.3 to +43.3
+     - +31.6 to +32.5
+   * - ``tm_out_*`` (out)
+     - setup
+     - +86.2 to +102.5
+     - +45.9 to +48.7
+     - +35.9 to +37.7
+   * -
+     - hold
+     - +49.5 to +64.8
+     - +24.3 to +26.4
+     - +23.1 to +24.5
+   * - ``apb_*`` (in, ``apb_clk``)
+     - setup
+     - −2.3 to −2.1
+     - −1.4 to −1.2
+     - −1.1 to −0.8
+   * -
+     - hold
+     - −3.2 to −2.3
+     - −2.3 to −1.6
+     - −1.8 to −1.1
+   * - ``apb_*`` (out, ``apb_clk``)
+     - setup
+     - −48.0 to −41.2
+     - −31.2 to −26.4
+     - −22.2 to −19.1
+   * -
+     - hold
+     - −37.2 to −30.9
+     - −25.2 to −20.8
+     - −18.6 to −15.9
+
+The view is pessimistic by 4.5 to 103 ps on the ``core_clk`` interfaces, because it spreads the launch and capture of the chip registers over the late and early insertion at its clock pin (538.5 and 377.4 ps at SS), where flat timing counts from one register at the mean arrival (473.0 and 410.1 ps).
+Timed from that register instead (``TOP_VIEW_LATENCY=reference``), the view is optimistic by up to 40 ps for setup at the ``core_clk`` inputs and by up to 60 ps for hold at the outputs at SS, and by up to 18 and 30 ps at FF, so against a budget counted from that register its arcs are not conservative.
+With the clock pin's figures the view shows hold misses that flat timing does not have, down to −21.0 ps at FF on ``ret_data`` and ``tm_in_data`` where flat timing gives +11.2 ps or more, and its worst hold over the block is −7.6, −14.3 and −21.0 ps at SS, TT and FF against +29.8, +17.0 and +5.8 ps flat.
+The MAC inputs shift by the receive clock insertion, for the reason given above for the partition views, and the APB figures move by at most 48 ps against budgets of 5 ns.
+Paths through the SRAMs are estimates in both forms, since the memories have a typical view only.
+An integrator should take the late and early insertion of the view's clock pins as the latency of the chip registers on the ``core_clk`` and ``apb_clk`` interfaces, settle a view hold miss of up to 65 ps at SS or 33 ps at FF at a ``core_clk`` input by flat timing of the block, and count the MAC budgets from the receive insertion, since the view counts them from the clock pin and is then optimistic for their setup by the figures of the table.
 
 Open items
 ----------
@@ -556,8 +665,8 @@ These items stand in ``signoff/pending`` or in runs ``r15_closure`` and ``r17_re
      - not simulated
      -
    * - Views of the top for the chip against flat timing
-     - not measured
-     -
+     - 4.5 to 103 ps pessimistic on the ``core_clk`` interfaces, with view hold misses down to −21.0 ps at FF that flat timing does not have, and 176 to 300 ps optimistic for setup at the MAC inputs unless they are given the receive insertion
+     - ``r18_chain_grid``
    * - Chip wires on M8 and M9 over the block
      - coupling not analysed
      -
