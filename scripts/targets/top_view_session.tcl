@@ -138,7 +138,7 @@ if {$form eq "view"} {
 # constraints
 # In the view the helper that places budgets at the registers is replaced by
 # the references above, and the constraints on inner pins match nothing. The
-# view's arcs were written with the derates in force, so these are taken off.
+# derates stay, since the view's delay arcs are written without them.
 if {$form eq "flat"} {
     set ::clock_tree_built 1
     read_sdc $sdc
@@ -155,7 +155,6 @@ if {$form eq "flat"} {
     puts -nonewline $channel $text
     close $channel
     read_sdc $view_sdc
-    unset_timing_derate
 }
 set_propagated_clock [get_clocks * -filter "is_virtual == 0"]
 
