@@ -524,7 +524,7 @@ The sign-off timer reads the three ``ret_data`` inputs that set its FF hold figu
 Paths through the SRAMs are estimates in every column, since their views are typical only.
 
 The top's own views, with which the chip times the block, were compared with flat timing of the routed top by ``make top_view_accuracy``, on build ``r21`` of the release clone of run ``r17_release``, in run ``r18_chain_grid``.
-At every port with a functional budget, the flat form times the routed top with the partitions flat, the functional constraints and propagated clocks, and the view form times the same budgets against the view of that corner alone, as the one instance of a netlist.
+At every port with a functional budget, the flat form times the routed top with the partitions flat, the functional constraints and propagated clocks, and the view form times the same budgets and derates against the view of that corner alone, as the one instance of a netlist.
 In the view form the ``core_clk`` and ``apb_clk`` budgets are launched and captured by a clock whose late and early latency is the insertion that the view gives at its clock pin, and the ``rx_clk`` budgets count from the clock pin, as the view's clock report says.
 Each figure is the range over an interface of flat slack less view slack, so a negative figure means that the view is optimistic.
 Every budgeted port has a figure in both forms except 38 that reach no register in either (``apb_penable``, ``apb_paddr[1:0]``, ``apb_pwdata[31:1]`` and ``ret_meta[63:60]``).
@@ -539,101 +539,107 @@ Every budgeted port has a figure in both forms except 38 that reach no register 
      - FF (ps)
    * - ``mac*`` (in, ``rx_clk``)
      - setup
-     - −299.7 to −299.6
-     - −219.6 to −219.5
-     - −176.4 to −176.3
+     - −299.4 to −299.3
+     - −219.5 to −219.3
+     - −176.2 to −176.1
    * -
      - hold
-     - +247.2 to +247.4
-     - +184.8 to +185.0
-     - +148.8 to +149.0
+     - +247.6 to +247.7
+     - +185.1 to +185.2
+     - +149.0 to +149.1
    * - ``ret_valid``, ``ret_data``, ``ret_meta`` (in)
      - setup
-     - +25.1 to +27.6
-     - +19.9 to +22.9
-     - +18.5 to +21.7
+     - +26.3 to +30.1
+     - +20.5 to +24.4
+     - +18.8 to +22.8
    * -
      - hold
-     - +59.7 to +65.4
-     - +37.8 to +43.4
-     - +27.3 to +32.5
+     - +62.2 to +66.1
+     - +39.3 to +43.8
+     - +28.5 to +32.9
    * - ``ret_ready`` (out)
      - setup
-     - +42.9
-     - +26.6
-     - +19.1
+     - +81.4
+     - +54.9
+     - +41.8
    * -
      - hold
-     - +5.6
-     - +4.5
-     - +6.0
+     - +41.7
+     - +31.5
+     - +27.6
    * - ``prs_credit`` (in)
      - setup
-     - +25.4
-     - +20.4
-     - +19.1
+     - +27.2
+     - +21.6
+     - +20.0
    * -
      - hold
-     - +63.2
-     - +41.5
-     - +30.7
+     - +64.9
+     - +42.6
+     - +31.5
    * - ``prs_*`` (out)
      - setup
-     - +44.4 to +60.7
-     - +27.8 to +40.5
-     - +20.2 to +30.7
+     - +80.9 to +93.0
+     - +54.6 to +64.3
+     - +41.5 to +49.5
    * -
      - hold
-     - +7.0 to +22.8
-     - +5.8 to +18.2
-     - +7.2 to +17.4
+     - +41.5 to +53.4
+     - +31.5 to +40.9
+     - +27.6 to +35.6
    * - ``tm_in_*`` (in)
      - setup
-     - +25.3 to +26.0
-     - +19.9 to +20.6
-     - +18.4 to +19.1
+     - +26.3 to +27.0
+     - +20.5 to +21.3
+     - +18.8 to +19.7
    * -
      - hold
-     - +64.2 to +65.3
-     - +42.3 to +43.3
-     - +31.6 to +32.5
+     - +65.5 to +66.1
+     - +43.1 to +43.8
+     - +32.2 to +32.9
    * - ``tm_out_*`` (out)
      - setup
-     - +86.2 to +102.5
-     - +45.9 to +48.7
-     - +35.9 to +37.7
+     - +121.7 to +135.0
+     - +71.5 to +71.9
+     - +55.9 to +56.2
    * -
      - hold
-     - +49.5 to +64.8
-     - +24.3 to +26.4
-     - +23.1 to +24.5
+     - +81.9 to +95.6
+     - +48.1 to +48.5
+     - +41.9 to +42.2
    * - ``apb_*`` (in, ``apb_clk``)
      - setup
-     - −2.3 to −2.1
-     - −1.4 to −1.2
-     - −1.1 to −0.8
+     - −1.6 to −1.2
+     - −1.1 to −0.6
+     - −0.8 to −0.3
    * -
      - hold
-     - −3.2 to −2.3
-     - −2.3 to −1.6
-     - −1.8 to −1.1
+     - −2.1 to −1.7
+     - −1.6 to −1.2
+     - −1.3 to −0.8
    * - ``apb_*`` (out, ``apb_clk``)
      - setup
-     - −48.0 to −41.2
-     - −31.2 to −26.4
-     - −22.2 to −19.1
+     - +5.7 to +10.8
+     - +3.8 to +7.3
+     - +2.7 to +5.1
    * -
      - hold
-     - −37.2 to −30.9
-     - −25.2 to −20.8
-     - −18.6 to −15.9
+     - +6.1 to +10.6
+     - +3.7 to +7.2
+     - +2.6 to +4.8
 
-The view is pessimistic by 4.5 to 103 ps on the ``core_clk`` interfaces, because it spreads the launch and capture of the chip registers over the late and early insertion at its clock pin (538.5 and 377.4 ps at SS), where flat timing counts from one register at the mean arrival (473.0 and 410.1 ps).
-Timed from that register instead (``TOP_VIEW_LATENCY=reference``), the view is optimistic by up to 40 ps for setup at the ``core_clk`` inputs and by up to 60 ps for hold at the outputs at SS, and by up to 18 and 30 ps at FF, so against a budget counted from that register its arcs are not conservative.
-With the clock pin's figures the view shows hold misses that flat timing does not have, down to −21.0 ps at FF on ``ret_data`` and ``tm_in_data`` where flat timing gives +11.2 ps or more, and its worst hold over the block is −7.6, −14.3 and −21.0 ps at SS, TT and FF against +29.8, +17.0 and +5.8 ps flat.
-The MAC inputs shift by the receive clock insertion, for the reason given above for the partition views, and the APB figures move by at most 48 ps against budgets of 5 ns.
-Paths through the SRAMs are estimates in both forms, since the memories have a typical view only.
-An integrator should take the late and early insertion of the view's clock pins as the latency of the chip registers on the ``core_clk`` and ``apb_clk`` interfaces, settle a view hold miss of up to 65 ps at SS or 33 ps at FF at a ``core_clk`` input by flat timing of the block, and count the MAC budgets from the receive insertion, since the view counts them from the clock pin and is then optimistic for their setup by the figures of the table.
+On the ``core_clk`` interfaces the view is pessimistic by 18.8 to 135.0 ps.
+It spreads the launch and capture of the chip registers over the late and early insertion at its clock pin (538.5 and 377.4 ps at SS), while flat timing counts from one register near the mean arrival of the whole block (512.2 and 443.5 ps at SS) and credits the clock path that this register shares with the port registers.
+The view therefore shows hold misses that flat timing does not have, and its worst hold is −9.4, −15.1 and −21.5 ps at SS, TT and FF against +29.8, +17.0 and +5.8 ps flat, with misses on ``ret_data``, ``tm_in_data``, ``prs_credit``, ``prs_meta`` and ``tm_out_data``.
+The clock report's reference for ``core_clk`` is the mean over the top's own registers, taken with the clock pin undriven, and at SS it is 39 ps (late) and 33 ps (early) before the flat reference.
+Budgets counted from it (``TOP_VIEW_LATENCY=reference``) make the view optimistic by up to 39 ps for setup at the inputs and 24 ps for hold at the outputs at SS, and 18 and 9 ps at FF.
+On ``apb_clk``, whose tree lies in the top alone, the view agrees with flat timing within 11 ps.
+The view's clock-to-output arcs carry no on-chip variation, and they read about 32 to 39 ps faster at SS when the derates of the constraints are left off.
+The MAC inputs shift by the receive clock insertion, for the reason given above for the partition views, and paths through the SRAMs are estimates in both forms, since the memories have a typical view only.
+
+An integrator should derate the view's arcs like the chip's own cells and take the late and early insertion of its clock pins as the latency of the chip registers on ``core_clk`` and ``apb_clk``.
+A hold miss of the view that is smaller than the table's figure for its interface and corner should be settled by flat timing of the block.
+The MAC budgets must be counted from the receive insertion, because the view counts them from the clock pin and is otherwise optimistic for their setup by the figures of the table.
 
 Open items
 ----------
@@ -665,7 +671,7 @@ These items stand in ``signoff/pending`` or in runs ``r15_closure`` and ``r17_re
      - not simulated
      -
    * - Views of the top for the chip against flat timing
-     - 4.5 to 103 ps pessimistic on the ``core_clk`` interfaces, with view hold misses down to −21.0 ps at FF that flat timing does not have, and 176 to 300 ps optimistic for setup at the MAC inputs unless they are given the receive insertion
+     - 18.8 to 135.0 ps pessimistic on the ``core_clk`` interfaces, with view hold misses down to −21.5 ps at FF that flat timing does not have, and 176 to 299 ps optimistic for setup at the MAC inputs unless they are given the receive insertion
      - ``r18_chain_grid``
    * - Chip wires on M8 and M9 over the block
      - coupling not analysed
