@@ -523,8 +523,123 @@ Both move because the views take the ``core_clk`` budgets from the mean of the r
 The sign-off timer reads the three ``ret_data`` inputs that set its FF hold figure about 6 ps tighter than the router does (run ``r15_closure``), so build ``r21`` pads hold to 10 ps on the extracted routes, and its sign-off reads +2.8 ps at FF (run ``r17_release``).
 Paths through the SRAMs are estimates in every column, since their views are typical only.
 
-The views of the top for the chip have not yet been compared with flat timing.
-They fold in the insertion delays of section Clocks in the same way, which is exact for chip paths timed with propagated clocks, while a chip check that ignores clock latency will be off by about those delays.
+The top's own views, with which the chip times the block, were compared with flat timing of the routed top by ``make top_view_accuracy``, on build ``r21`` of the release clone of run ``r17_release``, in run ``r18_chain_grid``.
+At every port with a functional budget, the flat form times the routed top with the partitions flat, the functional constraints and propagated clocks, and the view form times the same budgets and derates against the view of that corner alone, as the one instance of a netlist.
+In the view form the ``core_clk`` and ``apb_clk`` budgets are launched and captured by a clock whose late and early latency is the insertion that the view gives at its clock pin, and the ``rx_clk`` budgets count from the clock pin, as the view's clock report says.
+Each figure is the range over an interface of flat slack less view slack, so a negative figure means that the view is optimistic.
+Every budgeted port has a figure in both forms except 38 that reach no register in either (``apb_penable``, ``apb_paddr[1:0]``, ``apb_pwdata[31:1]`` and ``ret_meta[63:60]``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Check
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``mac*`` (in, ``rx_clk``)
+     - setup
+     - −299.4 to −299.3
+     - −219.5 to −219.3
+     - −176.2 to −176.1
+   * -
+     - hold
+     - +247.6 to +247.7
+     - +185.1 to +185.2
+     - +149.0 to +149.1
+   * - ``ret_valid``, ``ret_data``, ``ret_meta`` (in)
+     - setup
+     - +26.3 to +30.1
+     - +20.5 to +24.4
+     - +18.8 to +22.8
+   * -
+     - hold
+     - +62.2 to +66.1
+     - +39.3 to +43.8
+     - +28.5 to +32.9
+   * - ``ret_ready`` (out)
+     - setup
+     - +81.4
+     - +54.9
+     - +41.8
+   * -
+     - hold
+     - +41.7
+     - +31.5
+     - +27.6
+   * - ``prs_credit`` (in)
+     - setup
+     - +27.2
+     - +21.6
+     - +20.0
+   * -
+     - hold
+     - +64.9
+     - +42.6
+     - +31.5
+   * - ``prs_*`` (out)
+     - setup
+     - +80.9 to +93.0
+     - +54.6 to +64.3
+     - +41.5 to +49.5
+   * -
+     - hold
+     - +41.5 to +53.4
+     - +31.5 to +40.9
+     - +27.6 to +35.6
+   * - ``tm_in_*`` (in)
+     - setup
+     - +26.3 to +27.0
+     - +20.5 to +21.3
+     - +18.8 to +19.7
+   * -
+     - hold
+     - +65.5 to +66.1
+     - +43.1 to +43.8
+     - +32.2 to +32.9
+   * - ``tm_out_*`` (out)
+     - setup
+     - +121.7 to +135.0
+     - +71.5 to +71.9
+     - +55.9 to +56.2
+   * -
+     - hold
+     - +81.9 to +95.6
+     - +48.1 to +48.5
+     - +41.9 to +42.2
+   * - ``apb_*`` (in, ``apb_clk``)
+     - setup
+     - −1.6 to −1.2
+     - −1.1 to −0.6
+     - −0.8 to −0.3
+   * -
+     - hold
+     - −2.1 to −1.7
+     - −1.6 to −1.2
+     - −1.3 to −0.8
+   * - ``apb_*`` (out, ``apb_clk``)
+     - setup
+     - +5.7 to +10.8
+     - +3.8 to +7.3
+     - +2.7 to +5.1
+   * -
+     - hold
+     - +6.1 to +10.6
+     - +3.7 to +7.2
+     - +2.6 to +4.8
+
+On the ``core_clk`` interfaces the view is pessimistic by 18.8 to 135.0 ps.
+It spreads the launch and capture of the chip registers over the late and early insertion at its clock pin (538.5 and 377.4 ps at SS), while flat timing counts from one register near the mean arrival of the whole block (512.2 and 443.5 ps at SS) and credits the clock path that this register shares with the port registers.
+The view therefore shows hold misses that flat timing does not have, and its worst hold is −9.4, −15.1 and −21.5 ps at SS, TT and FF against +29.8, +17.0 and +5.8 ps flat, with misses on ``ret_data``, ``tm_in_data``, ``prs_credit``, ``prs_meta`` and ``tm_out_data``.
+The clock report's reference for ``core_clk`` is the mean over the top's own registers, taken with the clock pin undriven, and at SS it is 39 ps (late) and 33 ps (early) before the flat reference.
+Budgets counted from it (``TOP_VIEW_LATENCY=reference``) make the view optimistic by up to 39 ps for setup at the inputs and 24 ps for hold at the outputs at SS, and 18 and 9 ps at FF.
+On ``apb_clk``, whose tree lies in the top alone, the view agrees with flat timing within 11 ps.
+The view's clock-to-output arcs carry no on-chip variation, and they read about 32 to 39 ps faster at SS when the derates of the constraints are left off.
+The MAC inputs shift by the receive clock insertion, for the reason given above for the partition views, and paths through the SRAMs are estimates in both forms, since the memories have a typical view only.
+
+An integrator should derate the view's arcs like the chip's own cells and take the late and early insertion of its clock pins as the latency of the chip registers on ``core_clk`` and ``apb_clk``.
+A hold miss of the view that is smaller than the table's figure for its interface and corner should be settled by flat timing of the block.
+The MAC budgets must be counted from the receive insertion, because the view counts them from the clock pin and is otherwise optimistic for their setup by the figures of the table.
 
 Open items
 ----------
@@ -556,8 +671,8 @@ These items stand in ``signoff/pending`` or in runs ``r15_closure``, ``r17_relea
      - not simulated
      -
    * - Views of the top for the chip against flat timing
-     - not measured
-     -
+     - 18.8 to 135.0 ps pessimistic on the ``core_clk`` interfaces, with view hold misses down to −21.5 ps at FF that flat timing does not have, and 176 to 299 ps optimistic for setup at the MAC inputs unless they are given the receive insertion
+     - ``r18_chain_grid``
    * - Chip wires on M8 and M9 over the block
      - coupling not analysed
      -
