@@ -201,6 +201,22 @@ Each build moved the placement of the whole band, and the broadcast into partiti
 The grid is therefore not committed.
 The static drop stays open on build ``r21`` at 3.54% and 3.68%, now with its cause located, and the grid of build ``r23`` stands in its pending row as the next step, together with the clock column that it disturbed.
 
+The top's own views
+-------------------
+
+The top's Liberty views, with which the chip times the block, were compared with flat timing of the routed top for the first time (``make top_view_accuracy``, on the release clone's build ``r21`` and its hand-off views).
+The views are 18.8 to 135.0 ps pessimistic on every ``core_clk`` interface, because they spread launch and capture over the late and early insertion at the clock pin while flat timing counts from one register near the block's mean, and they show hold misses that flat timing does not have:
+
+.. code-block:: text
+
+   worst hold, view against flat:  SS -9.4 / +29.8 ps,  TT -15.1 / +17.0 ps,  FF -21.5 / +5.8 ps
+   tm_in_data[127] at FF:          view -21.5 ps, flat +11.2 ps
+
+The ``apb_clk`` interfaces agree within 11 ps, and the MAC inputs are off by the receive insertion, as for the partition's views.
+The integration notes give the table by interface and corner and what an integrator should allow for.
+The bad case takes the arcs of ``ret_valid`` off the SS view and must fail on that port, and a report cut short must stop the comparison; it needs the hand-off views and is not part of ``make targets_bad`` or CI.
+Shift-mode views were not compared.
+
 Not checked
 -----------
 
