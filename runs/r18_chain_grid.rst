@@ -14,7 +14,15 @@ Two hooks of that side stage never reached a routed layout either: the partition
 
 The side stage is no longer run, and every check of the placed levels now reads ``3_place``.
 Nothing downstream changed: the partition rebuilt with this change (build ``r22``) is identical to that of build ``r21`` from ``3_place.odb`` through ``6_final.def``, its netlist and its three timing views, and the top rebuilt from the committed files (build ``r28``) is identical to build ``r21`` from the floorplan through ``6_final.odb``, its DEF, netlist and SPEF (same checksums), so the sign-off figures of run ``r17_release`` stand.
-``.ci/run`` passed 8 of 8 steps on a fresh clone of commit ``b611f8e`` with an empty environment, in about 20 minutes.
+``.ci/run`` passed 8 of 8 steps on a fresh clone of commit ``b611f8e`` with an empty environment, in about 20 minutes, and again on commit ``78f7c20``.
+``make signoff SIGNOFF_THREADS=8`` on a fresh clone of commit ``b6b0047`` beside the lock rebuilt both levels from synthesis and gave the verdicts of run ``r17_release``, with the record within its 2%:
+
+.. code-block:: text
+
+   SIGNOFF PASS rcl_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN rcl_top (not signed off): 27 passed; open: placement, ir, goals; not applicable: frozen, antenna, rebuilt, faults
+
+The project's own checks of the same run passed as before: flat timing in both modes (top setup +1.6 ps at SS, hold +5.8 ps at FF), the clock targets, the skew schedule, the hold-buffer share (3.27% of the block), the SLVT share, the scan shift of 8 and 68 chains and the four-state reset simulations.
 
 The placed figures change because they are now read before any timing repair (the repaired placement's figures are those that the floorplan document gave until this run):
 
