@@ -70,10 +70,10 @@ $(PORT_RESULTS)/1_2_yosys.v: $(BUILD_DIR)/stamps/flow-rcl_port.sha
 	rm -f $(@D)/1_synth.* $(@D)/2_* $(@D)/3_*
 	cp $(PORT_NETLIST) $@
 
-$(PORT_RESULTS)/1_2_yosys.sdc: $(PORT_SDC)
+$(PORT_RESULTS)/1_2_yosys.sdc: $(BUILD_DIR)/stamps/flow-rcl_port.sha
 	mkdir -p $(@D)
 	rm -f $(@D)/1_synth.* $(@D)/2_* $(@D)/3_*
-	cp $< $@
+	cp $(PORT_SDC) $@
 
 port_floorplan: $(PORT_RESULTS)/1_2_yosys.v $(PORT_RESULTS)/1_2_yosys.sdc
 	$(PORT_ORFS) floorplan
@@ -113,10 +113,10 @@ $(TOP_RESULTS)/1_2_yosys.v: $(BUILD_DIR)/stamps/flow-rcl_top.sha
 	rm -f $(@D)/1_synth.* $(@D)/2_* $(@D)/3_*
 	cp $(TOP_NETLIST) $@
 
-$(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_SDC)
+$(TOP_RESULTS)/1_2_yosys.sdc: $(BUILD_DIR)/stamps/flow-rcl_top.sha
 	mkdir -p $(@D)
 	rm -f $(@D)/1_synth.* $(@D)/2_* $(@D)/3_*
-	cp $< $@
+	cp $(TOP_SDC) $@
 
 top_floorplan: port_routed_abstract $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_ORFS) floorplan
@@ -206,15 +206,20 @@ port_final: port_route
 	grep -A1 "^worst slack\|^tns\|^hold buffers\|^slvt" $(PORT_WORK)/final_ss.rpt $(PORT_WORK)/final_ff.rpt
 
 # views of the routed partition, which the top reads
+# They are written into a folder of their own and copied over only where
+# their content changed, since the top's stages start again on newer views.
 port_routed_abstract: port_final
-	mkdir -p $(PORT_ROUTED_VIEWS)
-	grep -v set_driving_cell $(PORT_RESULTS)/6_final.sdc > $(PORT_ROUTED_VIEWS)/rcl_port.views.sdc
+	mkdir -p $(PORT_ROUTED_VIEWS)/written
+	grep -v set_driving_cell $(PORT_RESULTS)/6_final.sdc > $(PORT_ROUTED_VIEWS)/written/rcl_port.views.sdc
 	$(call PORT_ROUTED_VIEW,ss,$(SS_LIBS),1)
 	$(call PORT_ROUTED_VIEW,tt,$(TT_LIBS),0)
 	$(call PORT_ROUTED_VIEW,ff,$(FF_LIBS),0)
+	for view in rcl_port.views.sdc $(notdir $(TOP_PORT_VIEWS)); do \
+	  cmp -s $(PORT_ROUTED_VIEWS)/written/$$view $(PORT_ROUTED_VIEWS)/$$view || cp $(PORT_ROUTED_VIEWS)/written/$$view $(PORT_ROUTED_VIEWS)/$$view; \
+	done
 
-PORT_ROUTED_VIEW = FLOW_ODB=$(PORT_RESULTS)/6_final.odb FLOW_SDC=$(PORT_ROUTED_VIEWS)/rcl_port.views.sdc \
-	  FLOW_VIEWS=$(PORT_ROUTED_VIEWS) FLOW_LIBS='$(2)' FLOW_VIEW_CORNER=$(1) FLOW_WRITE_LEF=$(3) FLOW_HOME=$(FLOW_HOME) \
+PORT_ROUTED_VIEW = FLOW_ODB=$(PORT_RESULTS)/6_final.odb FLOW_SDC=$(PORT_ROUTED_VIEWS)/written/rcl_port.views.sdc \
+	  FLOW_VIEWS=$(PORT_ROUTED_VIEWS)/written FLOW_LIBS='$(2)' FLOW_VIEW_CORNER=$(1) FLOW_WRITE_LEF=$(3) FLOW_HOME=$(FLOW_HOME) \
 	  $(LAYPNR) -exit -threads $(FLOW_THREADS) $(CURDIR)/flow/rcl_port/abstract_routed.tcl > $(PORT_ROUTED_VIEWS)/abstract_$(1).log
 
 # clock tree, routing and finish of the top
