@@ -12,6 +12,8 @@ module rcl_parser_model #(
   int drain_percent = 100;
   // withhold every credit
   bit hold = 0;
+  // credits still to return while hold is 1
+  int allowance = 0;
   // return the next credit only after the last one has brought its chunk
   bit one_at_a_time = 0;
   // count credit-to-chunk delays; set while the block is known to have chunks staged
@@ -36,6 +38,7 @@ module rcl_parser_model #(
   endfunction
 
   always @(posedge clk) begin
+    bit credit;
     cycle++;
     if (!enabled) begin
       occupied = 0;
@@ -85,8 +88,11 @@ module rcl_parser_model #(
       if (occupied > 0 && $urandom_range(99) < drain_percent)
         occupied--;
 
-      prs_credit <= !hold && PLACES - occupied - outstanding > 0
-                    && !(one_at_a_time && (outstanding > 0 || prs_credit));
+      credit = (!hold || allowance > 0) && PLACES - occupied - outstanding > 0
+               && !(one_at_a_time && (outstanding > 0 || prs_credit));
+      if (credit && hold)
+        allowance--;
+      prs_credit <= credit;
     end
   end
 
