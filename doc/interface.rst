@@ -106,6 +106,8 @@ A start word while a frame is open closes the open frame with an error chunk and
 The receive FIFO of each port holds 128 words, one of which is kept free for a closing word.
 When a word of an open frame finds the FIFO full, the frame is closed at that point with the error bit set, the rest of the frame is discarded, the port's ``RX_DROP`` counter counts one, and words are then discarded until a start word that finds room.
 A start word that finds the FIFO full is discarded, together with its frame, and counted the same way.
+While the parser returns no credits, a port holds ``STAGE_DEPTH`` chunks in staging, one finished chunk in the gearbox and the first word of the chunk after it, beyond the 128 words of its FIFO.
+A chunk takes four words of one frame, or fewer at the frame's end, so the frame that a full FIFO cuts follows from the lengths of the frames before it.
 
 Return stream
 -------------
