@@ -3,6 +3,7 @@ package rcl_bench_pkg;
   // sizes from the interface
   localparam int PORTS = 8;
   localparam int STAGE_DEPTH = 2;
+  localparam int FIFO_WORDS = 128;
   localparam int REGION_CHUNKS = 128;
   localparam int CONTEXT_ENTRIES = 16;
   localparam int MAX_STORED_BYTES = 1792;

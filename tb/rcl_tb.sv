@@ -515,6 +515,12 @@ module rcl_tb;
     endcase
   endfunction
 
+  task automatic mac_wait_idle();
+    for (int p = 0; p < PORTS; p++)
+      while (!mac_idle(p))
+        @(negedge core_clk);
+  endtask
+
   function automatic void mac_follow_reset(int port, bit on, bit early = 0);
     case (port)
       0: begin
@@ -1517,6 +1523,112 @@ module rcl_tb;
     $display("INFO overflow: %0d frames cut and %0d lost whole", board.cut_frames, board.lost_frames);
   endtask
 
+  // every receive FIFO held full with its core side stopped, at each of its word places in turn
+  task automatic test_fifo_positions();
+    int rounds = 130;
+    int credits;
+    int sizes[$];
+    int short_ports = 0;
+
+    void'($value$plusargs("fifo_rounds=%d", rounds));
+    model.allow_overflow = 1;
+
+    // one-word frames use up the credits returned after reset, and leave every port empty
+    u_parser.hold = 1;
+    wait_cycles(4);
+    credits = u_parser.outstanding;
+    for (int i = 0; i < credits; i++)
+      line_frame(i % PORTS, 16);
+    while (u_parser.outstanding > 0)
+      wait_cycles(1);
+    wait_cycles(20);
+
+    // first fill: three chunks for staging and the gearbox, then 129 words from the head chunk on,
+    // which the FIFO and the word that it has passed toward the gearbox hold. These are 25 pairs of
+    // a 3-word and a 2-word frame, then a 2-word frame and the frame that the full FIFO cuts.
+    for (int i = 0; i < 25; i++) begin
+      sizes.push_back(3);
+      sizes.push_back(2);
+    end
+    sizes.push_back(2);
+    sizes.push_back(2);
+    for (int p = 0; p < PORTS; p++) begin
+      repeat (STAGE_DEPTH + 1)
+        line_frame(p, 32);
+      foreach (sizes[i])
+        line_frame(p, 16 * sizes[i]);
+    end
+    mac_wait_idle();
+    wait_ns(15.0);
+
+    // each round takes two chunks of every port and refills their words with a whole frame and
+    // a frame cut after its first word, so the full point moves on by 5 words, or 4 at the short
+    // pair. A pass over all 129 words moves it by one place, and five passes reach every place.
+    for (int r = 0; r < rounds; r++) begin
+      int taken;
+      u_parser.allowance = STAGE_DEPTH * PORTS;
+      while (u_parser.allowance > 0)
+        wait_cycles(1);
+      // the granted chunks leave, the gearbox refills and the read pointer reaches rx_clk
+      wait_cycles(30);
+      taken = sizes.pop_front();
+      taken += sizes.pop_front();
+      sizes.push_back(taken - 2);
+      sizes.push_back(2);
+      for (int p = 0; p < PORTS; p++) begin
+        line_frame(p, 16 * (taken - 2));
+        line_frame(p, 32);
+      end
+      mac_wait_idle();
+      wait_ns(15.0);
+    end
+    drain();
+    board.final_check();
+
+    // place of the oldest word at each cut, counted from the words that reached the parser, since
+    // the FIFO then holds the closing word and the 127 words before it
+    for (int p = 0; p < PORTS; p++) begin
+      bit reached[FIFO_WORDS] = '{default: 0};
+      int first[$];
+      int words[$];
+      bit whole[$];
+      int places = 0;
+      int cuts = 0;
+      int next = 0;
+      for (int i = 0; i < model.frame_count(p, 0); i++) begin
+        rcl_frame frame = model.frame_at(p, 0, i);
+        int count = 0;
+        if (frame.cut)
+          count = frame.received / 16 + 1;
+        else if (frame.done)
+          count = (frame.data.size() + 15) / 16;
+        first.push_back(next);
+        words.push_back(count);
+        whole.push_back(frame.done && !frame.cut);
+        next += count;
+      end
+      foreach (words[i])
+        if (!whole[i] && words[i] > 0) begin
+          int oldest = first[i] + words[i] - FIFO_WORDS;
+          cuts++;
+          for (int j = i; j >= 0; j--)
+            if (oldest >= first[j] && oldest < first[j] + words[j]) begin
+              if (whole[j])
+                reached[oldest % FIFO_WORDS] = 1;
+              break;
+            end
+        end
+      foreach (reached[i])
+        places += reached[i];
+      $display("INFO fifo_positions: port %0d held full at %0d of %0d places with a whole frame at the oldest word, %0d cuts",
+               p, places, FIFO_WORDS, cuts);
+      if (places < FIFO_WORDS)
+        short_ports++;
+    end
+    if (short_ports > 0)
+      bench_error($sformatf("fifo_positions: %0d ports were not held full at every place", short_ports));
+  endtask
+
   initial begin
     int seed;
     $timeformat(-9, 3, " ns", 12);
@@ -1560,6 +1672,7 @@ module rcl_tb;
       "drops": test_drops();
       "apb": test_apb();
       "overflow": test_overflow();
+      "fifo_positions": test_fifo_positions();
       "looped": test_looped();
       default: bench_error($sformatf("no run named %s", test_name));
     endcase
