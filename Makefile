@@ -29,7 +29,7 @@ include tools/targets.mk
 include tools/handoff.mk
 include model/model.mk
 
-.PHONY: all place early bench parser_check_bad ci ci-bench ci-regs ci-flow ci-equivalence ci-early ci-floorplan ci-logic signoff lock ir_map clean \
+.PHONY: all place early bench parser_check_bad fifo_positions_bad ci ci-bench ci-regs ci-flow ci-equivalence ci-early ci-floorplan ci-logic signoff lock ir_map clean \
   handoff handoff_views handoff_list handoff_list_bad skew_export_bad gds_cells_bad abstract_bad timing_model_bad
 
 all: place
@@ -65,6 +65,22 @@ parser_check_bad:
 	done < $(PARSER_BAD_RUNS); \
 	[ $$count -gt 0 ] || { echo "FAIL no runs in $(PARSER_BAD_RUNS)"; status=1; }; \
 	exit $$status
+
+# the full-FIFO run cut short, which must fail for the word places that it leaves out
+FIFO_BAD_RUNS := tests/cases/fifo_positions_bad/runs.txt
+
+fifo_positions_bad:
+	rm -rf $(BUILD_DIR)/fifo_positions_bad
+	mkdir -p $(BUILD_DIR)/fifo_positions_bad
+	args=$$(head -n 1 $(FIFO_BAD_RUNS)); \
+	log=$(BUILD_DIR)/fifo_positions_bad/run.log; \
+	[ -n "$$args" ] || { echo "FAIL no run in $(FIFO_BAD_RUNS)"; exit 1; }; \
+	if $(MAKE) --no-print-directory sim SIM_ARGS="$$args" < /dev/null > $$log 2>&1; then \
+	  echo "FAIL $$args: the run passed"; exit 1; \
+	elif ! grep -q 'ERROR fifo_positions' $$log || ! grep -q '^BENCH FAIL' $$log; then \
+	  echo "FAIL $$args: the run did not fail on its word places"; exit 1; \
+	fi; \
+	echo "PASS $$args:$$(grep -m1 'ERROR fifo_positions' $$log | sed 's/.*ERROR//')"
 
 ci-bench:
 	rm -rf $(BUILD_DIR)/signoff/ci_rcl_port $(BUILD_DIR)/signoff/ci_rcl_top
