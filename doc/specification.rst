@@ -639,6 +639,8 @@ The table gives the run that covers each rule of this specification.
      - ``apb``
    * - Full receive FIFO, also with its core side stopped between single credits, ``RX_DROP``
      - ``overflow``
+   * - Full receive FIFO with its core side stopped, at each of its 128 word places
+     - ``fifo_positions``
 
 Directed cases from the protocol models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

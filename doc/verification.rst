@@ -172,6 +172,32 @@ A failing run prints ``BENCH FAIL`` with an ``$error``, and a watchdog ends a ru
    * - ``looped``
      - No line traffic. Looped frames for all ports, then for port 4 alone.
      - Looped chunks take at least 40% of the parser slots and the return stream at least half of the offers. The rate of one port alone is reported.
+   * - ``fifo_positions``
+     - Line frames of 16 to 48 bytes on all ports with every credit withheld, then 130 rounds that each return two credits per port and refill every FIFO with a whole frame and a frame that it cuts.
+     - Every FIFO stands full, closing word included, with its core side stopped and a whole frame at its oldest word, at each of its 128 word places (section Full FIFO at every word place). Only whole frames and frames cut with the error bit reach the parser, and ``RX_DROP<p>`` counts the cut ones.
+
+Full FIFO at every word place
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fault in one word of a receive FIFO can show only when the FIFO holds all 128 words, the last a closing word, while its core side reads nothing.
+The oldest unread word then sits at the place where the next word would go, so ``fifo_positions`` brings every FIFO into that state once at each of its 128 places.
+The core reset clears the FIFO's pointers, so the n-th word written after it takes place n mod 128, and a full FIFO holds its closing word and the 127 words before it.
+
+The run first uses up the credits returned after reset with one-word frames, so every port starts empty with no credit held.
+With every credit withheld, it then sends each port three 2-word frames, which fill staging and the gearbox, and 129 words, which the FIFO and the first word of the next chunk hold (Shrew-RCL interface, section MAC receive interface).
+These are 25 pairs of a 3-word and a 2-word frame, then a 2-word frame and a frame that the full FIFO cuts after its first word.
+
+Each round returns ``STAGE_DEPTH`` credits per port.
+Every port holds ``STAGE_DEPTH`` staged chunks, so the round robin grants each port two chunks, and its core side takes the words of the next two chunks from the FIFO.
+The bench refills those words with a whole frame and a frame that the full FIFO cuts after its first word.
+The chunks keep their sizes, and the full point moves on by 5 words, or by 4 at the pair of 2-word frames.
+One pass over the 26 pairs moves it by 129 words, one place more than the FIFO holds, so five passes, 130 rounds, reach every place with a whole frame at the oldest word.
+Each round sends its refill 30 cycles after its last credit, when the core side has stopped and the read pointer has crossed into ``rx_clk``, and leaves the full FIFO standing for 15 ns before the next credits.
+
+After the drain, the bench counts the words of every frame that reached the parser, one more for a cut frame's closing word, and finds the place of the oldest word at each cut.
+The run fails unless every port reached all 128 places with a whole frame there.
+A fault that overwrites that word cuts or loses a whole frame without an ``RX_DROP`` count, which the counter check at the end of the run finds.
+``make fifo_positions_bad`` runs the test with 64 rounds, which must fail for the places that it misses.
 
 Running
 -------
@@ -231,19 +257,20 @@ Other rates measured: ``jumbo`` gives looped frames 80.0% of the slots, ``looped
 Port 4 alone stays below the bound of 0.29 chunk per cycle that the Shrew-RCL specification derives in section Looped rate of one port.
 Every credit measured arrived after 5 cycles, so the 6-cycle case of section Credit loop did not occur.
 
-All eleven runs pass on the RTL with seeds 1 to 5, and with seed 1 in the four-state simulator.
-They take 6.1 s of simulation in the top's sign-off build and 8.0 s in the partition's (0.25 s to 1.0 s each).
+All twelve runs pass on the RTL with seeds 1 to 5, and with seed 1 in the four-state simulator.
+The partition's sign-off runs the first eleven, since its FIFO word mutant is caught by ``overflow``.
+They take 6.1 s of simulation in the top's sign-off build and 8.0 s in the partition's (0.25 s to 1.0 s each), and ``fifo_positions`` adds 12 us of simulated time and 0.75 s to 1.05 s to the top's (run ``r20_fifo_positions``).
 The line backlog of ``credits`` takes 147 cycles, exactly its bound, with every seed.
 In the sign-off checks the runs reach 99.7% of the top's lines and 99.6% of its branches (run ``r09_top_signoff``), and every line and branch of the partition (run ``r11_port_signoff``), and CI holds both levels to 90%.
-Sign-off's netlist simulation passes every run on the synthesized netlists of both levels from three random start states and from all ones.
-They catch 30 of the 30 drawn mutants of ``rcl_port`` and 19 of its 20 in control logic, and 28 of 30 drawn mutants of ``rcl_top`` and 19 of its 20 in control logic (run ``r16_bench_mutants``, against 30, 18, 26 and 19 in build ``r18``).
+Sign-off's netlist simulation passes the first eleven runs on the synthesized netlists of both levels from three random start states and from all ones, and has not yet run ``fifo_positions``.
+They catch 30 of the 30 drawn mutants of ``rcl_port`` and 19 of its 20 in control logic, and 28 of 30 drawn mutants of ``rcl_top`` and 20 of its 20 in control logic (run ``r20_fifo_positions``, against 30, 18, 26 and 19 in build ``r18`` and 19 of 20 in the top's control logic in run ``r16_bench_mutants``).
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Sign-off's mutant check of build ``r18`` left the survivors below, and run ``r16_bench_mutants`` repeated the same draw with this bench.
+Sign-off's mutant check of build ``r18`` left the survivors below, and runs ``r16_bench_mutants`` and ``r20_fifo_positions`` repeated the same draw with this bench.
 A mutant is caught where a run is named.
-The others change nothing that the pins can show under the documented conditions, except the top's FIFO word, which is a weakness of the bench.
+The others change nothing that the pins can show under the documented conditions.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +290,7 @@ The others change nothing that the pins can show under the documented conditions
    * - ``rcl_port`` 109, ``rcl_top`` 108
      - ``rcl_rx_fifo``, ``wr_en_q`` stuck at 1 in the clock-gate enable of one word (word 21 in every partition, word 93 of ``u_port7``)
      - The word is also written in every cycle in which the allocation pointer rests on it without a write. That word is free unless the FIFO holds all 128 words, the last a closing word, and its core side has read nothing for longer than the pointer crossing. Then the oldest unread word becomes a closing word, and its frame is lost or cut without an ``RX_DROP`` count.
-     - Visible. ``overflow`` catches the partition's draw since it holds every FIFO full between single credits. The top's draw survives. That phase reaches the state at some word positions of each port, and at word 93 of port 7 in none of seeds 1 to 9, nor with 8 us of single credits or frames of 17 to 100 bytes (``signoff/pending``, ``fifo_full_positions``).
+     - Visible. ``overflow`` catches the partition's draw since it holds every FIFO full between single credits, but reaches that state at some word places of each port only, and at word 93 of port 7 in none of seeds 1 to 9. ``fifo_positions`` catches the top's draw, since it holds every FIFO full at each of its 128 places (run ``r20_fifo_positions``).
    * - ``rcl_top`` 1
      - ``rcl_merge``, bit 0 of the next source stuck at 0 (port 0)
      - The merge drops a line frame after each chunk and picks it again, so a backlog of one port leaves at one chunk in 6 cycles instead of 5.
@@ -331,5 +358,4 @@ Not covered
 * Counter saturation at 0xFFFFFFFF, and a clearing write or a read that meets an event in exactly one ``core_clk`` cycle, in the bench at the pins, which checks only the bounds. The register bench covers both.
 * The line-first rule outside the directed case, and the round-robin order outside the credit phase of ``workload``, because the pins show neither which ports hold a staged chunk nor the cycle in which a merge picks its frame. A check in random traffic would need bounds on both that the documents do not give, and without them it could only pass or raise false errors.
 * The exact cycle in which region and context room is freed, which the interface leaves open.
-* A receive FIFO held full with its core side stopped at each of its 128 word positions. ``overflow`` reaches that state at some positions of each port only, which leaves the top's surviving FIFO word above.
 * Scan shift in the bench, which keeps ``scan_en`` at 0 throughout. The chains are shifted in the scan shift simulation above, and capture is not simulated.
