@@ -259,3 +259,13 @@ The record of each run is in the file of the same name.
      - 0 (DRC and LVS pass)
      - 7,596 own
      - 52,080
+   * - ``r20_fifo_positions``
+     - rcl_top
+     - sign-off's mutants on the RTL with the new run ``fifo_positions``: top 28 of 30 and 20 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
