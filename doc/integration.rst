@@ -7,8 +7,8 @@ Behaviour at the pins is given in the Shrew-RCL interface, and this document doe
 
 The committed layout is build ``r29`` of run ``r19_bus_chains``.
 Its partition is that of builds ``r15`` and ``r21``, and its top differs from theirs in the power grid of the band, in the repeater chains of the three buses along the partition row, and in the traffic manager pins on the west and east edges, which now start at y = 202.000 between the moved M6 supply pairs; the other pins, the outline and the supply pins are unchanged.
-The clock insertion, static drop, skew schedule and top view figures below are from build ``r29``, and the other figures from the builds that are named, mostly ``r15``.
-The whole sign-off of build ``r29`` ran from a clean clone of commit ``b257086`` (run ``r19_bus_chains``); the last release sign-off of both levels ran on build ``r21`` (run ``r17_release``).
+The clock insertion, static drop, skew schedule and view figures below are from build ``r29``, and the other figures from the builds that are named, mostly ``r15``.
+Release 1.0 is commit ``4554ad6`` with build ``r29``, whose release sign-off of both levels is run ``r21_release``: the partition is signed off, and the top fails only the placement check of the sign-off command and the outline goal of the lock.
 The block is **not signed off**, and the items that are still open are listed at the end.
 The SRAM macros have typical-only timing and power views, so every figure that rests on them is marked as an estimate.
 
@@ -424,7 +424,7 @@ A view folds the clock insertion delay behind its clock pin into its arcs.
 That is exact for a path that is timed with propagated clocks at both ends.
 It moves every check that ignores clock latency (the reset and static scan bounds), and every budget that counts from the mean arrival of registers that the view hides, by about the insertion delay.
 
-The partition's views were compared with flat timing at every pin of the eight partitions on the routed top by ``make view_accuracy``, on the netlists and parasitics of build ``r15`` (run ``r15_closure``).
+The partition's views were compared with flat timing at every pin of the eight partitions on the routed top by ``make view_accuracy``, on the netlists and parasitics of build ``r29`` (run ``r21_release``).
 It times the top in the router's timer at SS, TT and FF, with the functional constraints and propagated clocks, once with the partitions as their views and once flat, and writes the range of each class of pins below at each corner, with the worst slack of the whole top in both forms.
 Each figure is the slack of flat timing less that of the views, at the top cell that drives or receives the partition pin, so a negative figure means that the view is optimistic.
 The clock pins are not compared, ``scan_en``, ``bc_meta[63:50]`` and ``out_meta[63:50]`` carry no timed path in the functional mode, and ``out_meta[2:0]`` reach no top cell, so these pins have no figure.
@@ -444,14 +444,14 @@ The clock pins are not compared, ``scan_en``, ``bc_meta[63:50]`` and ``out_meta[
      - −0.1 to +0.1
    * - ``out_*``, ``win_free``, ``stg_push``, ``rx_drop``, ``rx_in_reset`` (out of the partition, ``core_clk``)
      - setup
-     - 0.0 to +3.3
-     - −6.6 to +2.4
-     - −9.0 to +1.0
+     - −2.0 to +3.8
+     - −10.5 to +2.0
+     - −11.5 to +1.1
    * -
      - hold
-     - −2.1 to +3.7
-     - −1.3 to +6.6
-     - −0.9 to +6.4
+     - −1.9 to +5.8
+     - −1.4 to +5.7
+     - −0.8 to +7.0
    * - ``mac_*`` (``rx_clk``)
      - setup
      - −299.4
@@ -464,23 +464,23 @@ The clock pins are not compared, ``scan_en``, ``bc_meta[63:50]`` and ``out_meta[
      - +149.0
    * - ``core_rst_n``, ``rx_rst_n``
      - maximum delay
-     - +128.6 to +164.7
+     - +128.6 to +164.8
      - +181.2 to +209.2
      - +210.6 to +234.7
    * - ``scan_in`` (functional mode)
      - maximum delay
-     - −251.2 to −214.8
+     - −252.1 to −215.6
      - −186.7 to −157.6
-     - −151.0 to −126.6
+     - −151.1 to −126.6
    * - ``scan_out`` (functional mode)
      - maximum delay
-     - +232.6 to +274.3
-     - +172.1 to +203.8
-     - +138.8 to +164.9
+     - +232.5 to +274.0
+     - +172.0 to +203.7
+     - +138.8 to +164.7
 
-On the ``core_clk`` paths between the top and the partitions, the views agree with flat timing within 9 ps everywhere and within 3 ps on every path with less than 50 ps of setup slack at SS.
+On the ``core_clk`` paths between the top and the partitions, the views agree with flat timing within 11.5 ps everywhere and within 4 ps at SS, where the gather's setup is thinnest.
 The MAC inputs shift by the receive clock insertion of the partition, because the top has no ``rx_clk`` register and the views count the MAC budget from the clock pin instead of the registers' mean arrival.
-The views are then optimistic for setup by 176 to 299 ps, against a flat setup slack of at least 659 ps at SS, and pessimistic for hold.
+The views are then optimistic for setup by 176 to 299 ps, against a flat setup slack of at least 654 ps at SS, and pessimistic for hold.
 The bounds on the resets and on ``scan_out`` are pessimistic in the views, and the bound on ``scan_in`` is optimistic in the views, by about the insertion delay of the partition.
 All three are static in the functional mode.
 
@@ -494,33 +494,33 @@ For the whole block the same comparison gives the figures below, next to the fig
      - Flat, same timer
      - Sign-off, views
    * - Setup SS
-     - +0.99
-     - +1.00
-     - +2.6
+     - +4.6
+     - +4.9
+     - +2.4
    * - Setup TT
-     - +202.5
-     - +190.8
-     - +203.2
+     - +199.3
+     - +187.6
+     - +200.2
    * - Setup FF
+     - +258.4
+     - +250.4
      - +257.9
-     - +249.9
-     - +258.9
    * - Hold SS
-     - +22.0
-     - +22.0
-     - +21.5
+     - +29.7
+     - +29.7
+     - +27.9
    * - Hold TT
-     - +13.0
-     - +13.0
-     - +12.2
+     - +18.0
+     - +17.0
+     - +16.7
    * - Hold FF
-     - +1.4
-     - +5.1
-     - −0.85
+     - +5.8
+     - +5.8
+     - +4.1
 
-The worst setup paths at TT and FF start at ``ret_data``, and the worst hold path of the views at FF starts at ``tm_in_data``.
-Both move because the views take the ``core_clk`` budgets from the mean of the registers of the top alone, which is 18.5 ps (SS), 10.5 ps (TT) and 6.6 ps (FF) earlier than the mean over the whole block.
-The sign-off timer reads the three ``ret_data`` inputs that set its FF hold figure about 6 ps tighter than the router does (run ``r15_closure``), so the top pads hold to 10 ps on the extracted routes, and the sign-off of build ``r29`` reads +4.1 ps at FF (run ``r19_bus_chains``).
+The worst setup paths at TT and FF start at ``ret_meta[34]``, and the worst hold path of the views at FF starts at ``ret_data[356]``.
+Both move because the views take the ``core_clk`` budgets from the mean of the registers of the top alone, which lies earlier than the mean over the whole block, by 11.7 ps at TT and 8.0 ps at FF on the setup of ``ret_meta[34]``.
+The sign-off timer reads the ``ret_data`` inputs about 6 ps tighter for hold than the router does (run ``r15_closure``), so the top pads hold to 10 ps on the extracted routes, and the sign-off of build ``r29`` reads +4.1 ps at FF (run ``r21_release``).
 Paths through the SRAMs are estimates in every column, since their views are typical only.
 
 The top's own views, with which the chip times the block, were compared with flat timing of the routed top by ``make top_view_accuracy``, on build ``r29`` and its views (run ``r19_bus_chains``).
@@ -631,8 +631,8 @@ Every budgeted port has a figure in both forms except 38 that reach no register 
 On the ``core_clk`` interfaces the view is pessimistic by 22.1 to 94.7 ps.
 It spreads the launch and capture of the chip registers over the late and early insertion at its clock pin (544.8 and 376.8 ps at SS), while flat timing counts from one register near the mean arrival of the whole block (476.3 and 412.6 ps at SS) and credits the clock path that this register shares with the port registers.
 The view therefore shows hold misses that flat timing does not have, and its worst hold is −5.3, −18.1 and −25.2 ps at SS, TT and FF against +29.7, +17.0 and +5.8 ps flat, with misses on ``ret_data``, ``tm_in_data``, ``prs_meta`` and ``tm_out_data``.
-The clock report's reference for ``core_clk`` is the mean over the top's own registers, taken with the clock pin undriven, and on build ``r21`` at SS it was 39 ps (late) and 33 ps (early) before the flat reference (run ``r18_chain_grid``; not measured again on build ``r29``).
-Budgets counted from it (``TOP_VIEW_LATENCY=reference``) made the view optimistic there by up to 39 ps for setup at the inputs and 24 ps for hold at the outputs at SS, and 18 and 9 ps at FF.
+The clock report also names the register from which the budgets count and its arrival, and on build ``r29`` that is the register and arrival of flat timing (476.3 ps late and 412.6 ps early at SS).
+Budgets counted from it (``TOP_VIEW_LATENCY=reference``) made the view optimistic by up to 40.3 ps for setup at the inputs and 24.9 ps for hold at the outputs at SS, and 17.2 and 8.4 ps at FF (run ``r21_release``), so that form must not be used without those margins.
 On ``apb_clk``, whose tree lies in the top alone, the view agrees with flat timing within 17 ps.
 The view's clock-to-output arcs carry no on-chip variation, and on build ``r21`` they read about 32 to 39 ps faster at SS when the derates of the constraints were left off.
 The MAC inputs shift by the receive clock insertion, for the reason given above for the partition views, and paths through the SRAMs are estimates in both forms, since the memories have a typical view only.
@@ -644,7 +644,7 @@ The MAC budgets must be counted from the receive insertion, because the view cou
 Open items
 ----------
 
-These items stand in ``signoff/pending`` or in runs ``r15_closure``, ``r17_release``, ``r18_chain_grid`` and ``r19_bus_chains`` and affect the chip.
+These items stand in ``signoff/pending`` or in runs ``r15_closure``, ``r17_release``, ``r18_chain_grid``, ``r19_bus_chains`` and ``r21_release`` and affect the chip.
 
 .. list-table::
    :header-rows: 1
@@ -654,10 +654,10 @@ These items stand in ``signoff/pending`` or in runs ``r15_closure``, ``r17_relea
      - Run
    * - Setup margin of the top
      - +2.4 ps in sign-off, on the gather out of partition 0; the broadcast into partition 0, which earlier builds missed by up to 93 ps, has 45.6 ps
-     - ``r19_bus_chains``
+     - ``r19_bus_chains``, ``r21_release``
    * - The placement check of the sign-off stops on the routed top (a fault of the command)
      - no verdict, while the placement and supply checks of the router pass
-     - ``r15_closure``
+     - ``r15_closure``, ``r21_release``
    * - Die area against the locked goal
      - 292,090.0046 um² against 292,090
      - ``r15_closure``
@@ -668,8 +668,8 @@ These items stand in ``signoff/pending`` or in runs ``r15_closure``, ``r17_relea
      - not simulated
      -
    * - Views of the top for the chip against flat timing
-     - 18.8 to 135.0 ps pessimistic on the ``core_clk`` interfaces, with view hold misses down to −21.5 ps at FF that flat timing does not have, and 176 to 299 ps optimistic for setup at the MAC inputs unless they are given the receive insertion
-     - ``r18_chain_grid``
+     - 22.1 to 94.7 ps pessimistic on the ``core_clk`` interfaces, with view hold misses down to −25.2 ps at FF that flat timing does not have, and 176 to 299 ps optimistic for setup at the MAC inputs unless they are given the receive insertion
+     - ``r19_bus_chains``
    * - Chip wires on M8 and M9 over the block
      - coupling not analysed
      -

@@ -269,3 +269,33 @@ The record of each run is in the file of the same name.
      - n/a
      - n/a
      - n/a
+   * - ``r21_release``
+     - rcl_port
+     - release sign-off from a clean clone: SIGNOFF PASS
+     - \+78.9
+     - 0
+     - \+6.3 (FF)
+     - n/a
+     - 0
+     - 11,757 (65.6%)
+     - 51,909
+   * - ``r21_release``
+     - rcl_top
+     - GDS (build ``r29``, rebuilt identical), release sign-off from a clean clone: SIGNOFF FAIL on the two pending rows alone (placement, goals); record passes
+     - \+2.4 (sign-off)
+     - 0
+     - \+4.1 (FF, sign-off)
+     - n/a
+     - 0 (DRC and LVS pass)
+     - 7,596 own
+     - 52,080
+   * - ``r21_release``
+     - rcl_top
+     - trial, global routing: a buffer at the gather's ends, at both ends and at partition 0 alone; not kept
+     - \+57.2 and +71.3 placed; −407.3 and −270.7 on the global routes
+     - −30,604 and −128,252 on the global routes
+     - not timed
+     - see record
+     - not routed
+     - see record
+     - see record
