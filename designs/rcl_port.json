@@ -74,7 +74,8 @@
    "+test=drops",
    "+test=apb",
    "+test=overflow",
-   "+test=looped"
+   "+test=looped",
+   "+test=fifo_positions"
   ]
  },
  "spec": "doc/specification.rst",
