@@ -136,8 +136,15 @@ Both were built from the floorplan to the global routes.
 
 The buffers gained 20 to 35 ps on the gather at placement, but the broadcast into partition 0 lost 37 to 60 ps there, because the band over partition 0 also holds that broadcast's last repeaters and the traffic manager bus's, and the repair cells behind them were pushed out of it.
 On the global routes every bus lost 100 to 250 ps, unchanged nets as well (the traffic manager bus ran at 1.37 to 1.61 ns/mm against 0.95 in build ``r29``), and the repairs there took another course than in build ``r29``.
-Why unchanged nets lost that much was not found.
+Why unchanged nets lost that much was not found, but the global routes of build ``r29`` itself show that their estimate of the buses is poor.
+The router's guides for the 512 traffic manager wires over partition 3 hold on average 22.4 of M2 and 11.0 of M3 each, although the buses are held to M4 to M7, while the detailed routes of the same wires hold none (30.8 of M4, 9.9 of M5, 68.6 of M6 and 28.3 of M7 on average, read from the final DEF).
+In the one wire read in full (``traffic_chain_200_4_out``) they lie at y = 200 to 206, in the pin escape strip and the band's lowest rows, where the chain cells' pins are reached.
+The repairs on the global routes therefore time the buses slower than they are routed, and in the two trials they took the failing ends that this produced as real.
+The first global route of build ``r29``'s clock-tree database, before any repair, already gives the same pieces (25.8 of M2 and 11.0 of M3 on average) and reads the gather out of partition 0 at −109.8 ps, against +2.4 ps in sign-off.
+The router lets a net's ways into its pins leave its layer range, which allows such pieces.
+Capacity on M2 and M3 cut by 90% over the chain band (from y = 204.02) left them at 24.9 and 9.9.
 Neither variant was kept, and the gather out of partition 0 stays the top's thinnest path, listed with its margin in the README and the integration notes.
+A trial of the buffers with the buses' parasitics on the global routes taken from their placement, or with the pin escape strip closed to M2 and M3 routing, is the next step.
 
 Not run or not checked
 ----------------------
