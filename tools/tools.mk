@@ -74,13 +74,17 @@ $(foreach level,rcl_port rcl_top,$(eval $(call eqcheck_rule,$(level))))
 SEED ?= 1
 SIM_ARGS ?= +test=workload
 SIM_THREADS ?= 1
+SIM_DIR ?= $(BUILD_DIR)/sim
+# generated files that stand in for the listed files of the same name
+SIM_OVERRIDES ?=
 sim_cells := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 sim_files = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+sim_sources = $(foreach file,$(sim_files),$(or $(filter %/$(notdir $(file)),$(SIM_OVERRIDES)),$(file)))
 sim_top = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 
 sim:
-	mkdir -p $(BUILD_DIR)/sim
-	cd $(BUILD_DIR)/sim && $(POPPY) sim $(addprefix $(CURDIR)/,$(sim_files)) \
+	mkdir -p $(SIM_DIR)
+	cd $(SIM_DIR) && $(POPPY) sim $(abspath $(sim_sources)) \
 	  $(addprefix $(CURDIR)/,$(wildcard models/*.sv)) $(sim_cells) --top $(sim_top) --seed $(SEED) \
 	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(SIM_ARGS)
 
