@@ -1636,6 +1636,7 @@ module rcl_tb;
       void'($urandom(seed));
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
+    $display("INFO STAGE_DEPTH %0d", STAGE_DEPTH);
     for (int p = 0; p < PORTS; p++) begin
       line_on[p] = 0;
       line_seq[p] = $urandom_range(65535);
