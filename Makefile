@@ -29,7 +29,7 @@ include tools/targets.mk
 include tools/handoff.mk
 include model/model.mk
 
-.PHONY: all place early bench parser_check_bad fifo_positions_bad ci ci-bench ci-regs ci-flow ci-equivalence ci-early ci-floorplan ci-logic signoff lock ir_map clean \
+.PHONY: all place early bench parser_check_bad fifo_positions_bad bench_depths bench_depths_bad ci ci-bench ci-regs ci-flow ci-equivalence ci-early ci-floorplan ci-logic signoff lock ir_map clean \
   handoff handoff_views handoff_list handoff_list_bad skew_export_bad gds_cells_bad abstract_bad timing_model_bad
 
 all: place
@@ -81,6 +81,94 @@ fifo_positions_bad:
 	  echo "FAIL $$args: the run did not fail on its word places"; exit 1; \
 	fi; \
 	echo "PASS $$args:$$(grep -m1 'ERROR fifo_positions' $$log | sed 's/.*ERROR//')"
+
+# the top's bench at the other staging depths that the architects accept, on copies of
+# both packages with the constant changed; runs whose expectations follow the depth also
+# take seeds 2 and 3
+BENCH_DEPTHS ?= 3 4
+DEPTH_TESTS ?= $(shell $(PYTHON) -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+DEPTH_SEEDED ?= workload worst257 jumbo strip credits resets_rx resets_core drops overflow looped fifo_positions
+DEPTH_JOBS ?= 4
+DEPTHS_DIR ?= $(BUILD_DIR)/depths
+
+depth_packages = $(foreach depth,$(BENCH_DEPTHS),$(DEPTHS_DIR)/d$(depth)/rcl_pkg.sv $(DEPTHS_DIR)/d$(depth)/rcl_bench_pkg.sv)
+depth_verdicts = $(foreach depth,$(BENCH_DEPTHS),\
+  $(foreach test,$(DEPTH_TESTS),$(DEPTHS_DIR)/d$(depth)/$(test).s1.verdict) \
+  $(foreach test,$(DEPTH_SEEDED),$(foreach seed,2 3,$(DEPTHS_DIR)/d$(depth)/$(test).s$(seed).verdict)))
+
+# stem d<depth>/<test>.s<seed>
+depth_of = $(patsubst d%/,%,$(dir $(1)))
+depth_test = $(basename $(notdir $(1)))
+depth_seed = $(patsubst .s%,%,$(suffix $(1)))
+
+define depth_package
+$(DEPTHS_DIR)/d%/$(notdir $(1)): $(1)
+	mkdir -p $$(@D)
+	sed 's/^\( *localparam int STAGE_DEPTH = \)[0-9]*;/\1$$*;/' $$< > $$@
+	grep -qx ' *localparam int STAGE_DEPTH = $$*;' $$@ || { echo "FAIL $$<: no STAGE_DEPTH constant to set"; rm -f $$@; exit 1; }
+endef
+
+$(eval $(call depth_package,rtl/rcl_pkg.sv))
+$(eval $(call depth_package,tb/rcl_bench_pkg.sv))
+
+# a run passes when the simulator exits 0, its last line is BENCH PASS and the bench
+# reports the depth that the run was built for
+$(DEPTHS_DIR)/%.verdict: FORCE
+	@folder=$(DEPTHS_DIR)/$*; log=$$folder.log; \
+	name="depth $(call depth_of,$*) $(call depth_test,$*) seed $(call depth_seed,$*)"; \
+	rm -rf $$folder $$log $@; \
+	$(MAKE) --no-print-directory sim SIM_DIR=$$folder \
+	  SIM_OVERRIDES="$(addprefix $(DEPTHS_DIR)/$(dir $*),rcl_pkg.sv rcl_bench_pkg.sv)" SEED=$(call depth_seed,$*) \
+	  SIM_ARGS="+test=$(call depth_test,$*) +seed=$(call depth_seed,$*)" < /dev/null > $$log 2>&1; \
+	status=$$?; \
+	last=$$(grep -v '^[[:space:]]*$$' $$log | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log \
+	  && grep -qx 'INFO STAGE_DEPTH $(call depth_of,$*)' $$log; then \
+	  echo "PASS $$name" > $@; \
+	else \
+	  echo "FAIL $$name: $$(grep -m1 -E 'ERROR|BENCH FAIL' $$log || echo "exit $$status, last line: $$last")" > $@; \
+	fi; \
+	cat $@
+
+bench_depths:
+	@$(PYTHON) -c 'import json, re, sys; extra = [a for a in json.load(open("design.json"))["bench"]["plusargs"] if not re.fullmatch(r"\+test=\w+", a)]; sys.exit("FAIL bench runs with more than +test=NAME: %s" % extra if extra else 0)'
+	@[ -n "$(strip $(DEPTH_TESTS))" ] || { echo "FAIL no bench runs listed"; exit 1; }
+	@start=$$(date +%s); \
+	rm -rf $(DEPTHS_DIR); \
+	$(MAKE) --no-print-directory $(depth_packages) || exit 1; \
+	$(MAKE) --no-print-directory -j $(DEPTH_JOBS) $(depth_verdicts); \
+	total=0; passed=0; \
+	for verdict in $(depth_verdicts); do \
+	  total=$$((total + 1)); \
+	  if [ ! -f $$verdict ]; then echo "FAIL $$verdict: no verdict" >> $(DEPTHS_DIR)/summary.txt; \
+	  else grep -q '^PASS ' $$verdict && passed=$$((passed + 1)); cat $$verdict >> $(DEPTHS_DIR)/summary.txt; fi; \
+	done; \
+	echo "bench_depths: $$passed of $$total runs pass at STAGE_DEPTH $(BENCH_DEPTHS) in $$(( $$(date +%s) - start )) s" \
+	  | tee -a $(DEPTHS_DIR)/summary.txt; \
+	[ $$passed -eq $$total ]
+
+# the bench at a depth beyond what the counters of the decap and staging can hold, where
+# every listed run must build, report that depth and fail
+DEPTHS_BAD := tests/cases/bench_depths_bad/runs.txt
+
+bench_depths_bad:
+	@read -r depth tests < $(DEPTHS_BAD) || { echo "FAIL no run in $(DEPTHS_BAD)"; exit 1; }; \
+	[ -n "$$tests" ] || { echo "FAIL no run in $(DEPTHS_BAD)"; exit 1; }; \
+	folder=$(BUILD_DIR)/depths_bad; \
+	if $(MAKE) --no-print-directory bench_depths BENCH_DEPTHS=$$depth DEPTH_TESTS="$$tests" DEPTH_SEEDED= \
+	  DEPTHS_DIR=$$folder > $(BUILD_DIR)/depths_bad.log 2>&1; then \
+	  echo "FAIL depth $$depth: the runs passed"; exit 1; \
+	fi; \
+	status=0; \
+	for test in $$tests; do \
+	  log=$$folder/d$$depth/$$test.s1.log; \
+	  if [ ! -f $$log ] || ! grep -qx "INFO STAGE_DEPTH $$depth" $$log || ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "FAIL depth $$depth $$test: the run did not fail in the bench"; status=1; \
+	  else \
+	    echo "PASS depth $$depth $$test:$$(grep -m1 ' ERROR ' $$log | sed 's/.*ERROR//')"; \
+	  fi; \
+	done; \
+	exit $$status
 
 ci-bench:
 	rm -rf $(BUILD_DIR)/signoff/ci_rcl_port $(BUILD_DIR)/signoff/ci_rcl_top
