@@ -1564,9 +1564,10 @@ module rcl_tb;
     // each round takes two chunks of every port and refills their words with a whole frame and
     // a frame cut after its first word, so the full point moves on by 5 words, or 4 at the short
     // pair. A pass over all 129 words moves it by one place, and five passes reach every place.
+    // Two credits a port at every staging depth, since the refill replaces the words of two chunks.
     for (int r = 0; r < rounds; r++) begin
       int taken;
-      u_parser.allowance = STAGE_DEPTH * PORTS;
+      u_parser.allowance = 2 * PORTS;
       while (u_parser.allowance > 0)
         wait_cycles(1);
       // the granted chunks leave, the gearbox refills and the read pointer reaches rx_clk
