@@ -1032,17 +1032,17 @@ module rcl_tb;
       if (prs_valid && prs_meta[2:0] == 3'd0) begin
         chunks++;
         // the chunks that staging and the gearbox held at the release leave faster
-        if (chunks == 4)
+        if (chunks == STAGE_DEPTH + 2)
           first = cycle;
-        if (chunks > 4) begin
+        if (chunks > STAGE_DEPTH + 2) begin
           measured++;
           if (prs_meta[3])
             starts++;
         end
       end
     end
-    $display("INFO line backlog of port 0: %0d chunks after the fourth in %0d cycles, %0d of them frame starts",
-             measured, cycle - first, starts);
+    $display("INFO line backlog of port 0: %0d chunks after chunk %0d in %0d cycles, %0d of them frame starts",
+             measured, STAGE_DEPTH + 2, cycle - first, starts);
     if (chunks < 32)
       bench_error($sformatf("line backlog of port 0: %0d of 32 chunks within 1000 cycles", chunks));
     else if (cycle - first > 5 * measured + starts)
