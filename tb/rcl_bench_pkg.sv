@@ -9,9 +9,9 @@ package rcl_bench_pkg;
   localparam int MAX_STORED_BYTES = 1792;
   localparam int MAX_CREDITS = 511;
 
-  // chunks of one port that may have left the loop buffer without reaching the parser pins,
-  // that is the read window, the decap, staging and the output registers, with margin
-  localparam int IN_FLIGHT_CHUNKS = 12;
+  // chunks of one port that may have left the loop buffer without reaching the parser pins:
+  // the read window, the carry, staging, the output and parser registers, and 5 of margin
+  localparam int IN_FLIGHT_CHUNKS = 2 * STAGE_DEPTH + 8;
 
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
