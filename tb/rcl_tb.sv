@@ -951,6 +951,7 @@ module rcl_tb;
   endtask
 
   task automatic test_looped();
+    real alone_bound;
     loop_traffic(1024, 1792, 40);
     wait_ns(600.0);
     measure_window(1500.0);
@@ -959,6 +960,13 @@ module rcl_tb;
     wait_ns(300.0);
     measure_window(1000.0);
     report_window("looped, port 4 alone");
+
+    // one port's window allows STAGE_DEPTH reads per round trip of 7 cycles, and chunks read
+    // before the window opened may leave inside it
+    alone_bound = 100.0 * (STAGE_DEPTH * window_cycles / 7.0 + IN_FLIGHT_CHUNKS) / window_cycles;
+    if (percent(window_looped, window_cycles) > alone_bound)
+      bench_error($sformatf("looped, port 4 alone: %0.1f%% of cycles, more than the window allows (%0.1f%%)",
+                            percent(window_looped, window_cycles), alone_bound));
   endtask
 
   task automatic test_strip();
