@@ -1016,6 +1016,37 @@ module rcl_tb;
       bench_error($sformatf("port 3 sent its frames in the order %p (bit 30 marks looped), expected two line frames first", order));
   endtask
 
+  // port 2's merge is held inside a long line frame by withheld credits while a 28-chunk looped
+  // frame with skew 1 fills its window, read slots and carry; credits then return one at a time
+  task automatic decap_full();
+    int order[$];
+    int waited = 0;
+    drain();
+    u_parser.hold = 1;
+    board.start_log[2].delete();
+    board.log_starts = 1;
+    line_frame(0, 1280);
+    wait_ns(250.0);
+    if (u_parser.outstanding != 0)
+      bench_error($sformatf("decap case: the block still holds %0d credits", u_parser.outstanding));
+    line_frame(2, 1280);
+    wait_ns(60.0);
+    offer_new(2, 1792, 1);
+    ret_quiet();
+    wait_ns(100.0);
+    u_parser.one_at_a_time = 1;
+    u_parser.hold = 0;
+    while ((board.start_log[2].size() < 2 || board.open[2] != null) && waited < 3000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    drain();
+    board.log_starts = 0;
+    order = board.start_log[2];
+    if (order.size() != 2 || order[0][30] || !order[1][30])
+      bench_error($sformatf("decap case: port 2 sent its frames in the order %p (bit 30 marks looped), expected the line frame first", order));
+  endtask
+
   // a backlog of port 0 leaves at one chunk in 5 cycles and one more cycle at each frame start,
   // once port 1 has used up the credits that the block held
   task automatic line_drain();
@@ -1092,6 +1123,7 @@ module rcl_tb;
     u_parser.drain_percent = 100;
     $display("FIGURE credit_to_chunk_cycles %0d", u_parser.max_delay);
     line_first();
+    decap_full();
     line_drain();
     $display("INFO parser buffer held up to %0d chunks", u_parser.max_occupied);
   endtask
