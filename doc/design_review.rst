@@ -40,7 +40,7 @@ The bench runs are those of Shrew-RCL verification, section Runs.
      - The broadcast cannot stall, and four window chunks could reach a decap that held two or three.
      - medium
      - The decap holds ``STAGE_DEPTH`` read slots and a carry, and a slot is freed only when its chunk is consumed.
-     - ``credits`` at depth 2, pipeline model at depths 2, 3 and 4
+     - ``credits`` with its decap case at depths 2, 3 and 4 (``make bench_depths`` for 3 and 4), pipeline model at depths 2, 3 and 4
    * - R5
      - A strip of 64 bytes or more deadlocked, and a strip past the length had no rule
      - With strip 70 and depth 2, chunks 0 and 1 filled the window, chunk 0 held header bytes alone, and chunk 2 was never read.

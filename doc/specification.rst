@@ -299,7 +299,7 @@ The read window allows ``STAGE_DEPTH`` reads per window round trip of 7 cycles, 
 The staging place round trip of 6 cycles would allow 0.33, so the window is the limit.
 One port alone can therefore take slightly more than the 27.5% that line traffic leaves at the design point, and 8 ports together take all of it.
 Each looped frame also spends the merge's frame boundary and the decap's wait for its first two read chunks, so the rate of real frames is lower.
-The rate is to be confirmed by the bench run ``looped``, which reports the rate of port 4 alone.
+The rate is to be confirmed by the bench run ``looped``, which reports the rate of port 4 alone and fails where it exceeds what the window allows.
 
 At ``STAGE_DEPTH`` 3 and 4 the window allows 0.43 and 0.57 chunk per cycle.
 
@@ -318,6 +318,7 @@ Return stream rate
 A write loses its bank to a read in at most one cycle of two, because a write that has lost its bank owns it in the next cycle.
 The ingress therefore writes at least one chunk in every two cycles while reads go on in every cycle, and ``ret_ready`` never stays 0 for two cycles in a row while a chunk is offered.
 With reads in every cycle to a bank independent of the write's, a write loses one time in four, so about 80% of the offered chunks are taken.
+At ``STAGE_DEPTH`` 4 the reads are not independent of the writes, and the bench measured about 73% with all ports looping (Shrew-RCL verification, section Staging depths).
 The half-rate bound is to be confirmed by the bench runs ``jumbo`` and ``looped``.
 
 Protocol models
@@ -664,11 +665,12 @@ Each case below comes from a counterexample of the models and belongs to the run
      - ``credits``
    * - Decap full while the merge waits
      - While one port's merge is held in a long line frame by withheld credits, let a looped frame of 28 chunks with skew 1 become ready for the same port, then return credits one at a time.
-     - The decap's queue assertion never fires, and every chunk of both frames arrives once and in order, the line frame first.
+     - Every chunk of both frames arrives once, intact and in order, the line frame first. A read slot overwritten while full would show as wrong bytes.
      - ``credits``
 
 Not covered
 ~~~~~~~~~~~
 
-``STAGE_DEPTH`` 3 and 4 are checked only in the pipeline model, since the bench cannot override package constants.
+Sign-off runs the bench at the committed ``STAGE_DEPTH`` alone, since the bench cannot override package constants.
+Depths 3 and 4 are checked in the pipeline model and by every bench run on package copies outside sign-off and CI (``make bench_depths``, Shrew-RCL verification, section Staging depths).
 The cut figures wait for the first global route of the top, and the partitions' power figures for the top's drop analysis wait for their sign-off runs, so both are planned.

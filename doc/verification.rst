@@ -78,7 +78,7 @@ A looped frame's expected bytes are its stored bytes from ``strip`` on, with ``p
 
 Some outcomes depend on state that the pins do not show, and the model keeps them open:
 
-* The region and context room of a port. The model bounds the room from the frames still to reach the parser and allows up to 12 chunks per port between the loop buffer and the parser pins. A frame inside the bounds may be stored or dropped, and its fate is settled by whether it reaches the parser. The counters must then match exactly.
+* The region and context room of a port. The model bounds the room from the frames still to reach the parser and allows up to 2 x ``STAGE_DEPTH`` + 8 chunks per port between the loop buffer and the parser pins (12 at depth 2): the read window, the carry, staging, the output and parser registers, and 5 of margin. A frame inside the bounds may be stored or dropped, and its fate is settled by whether it reaches the parser. The counters must then match exactly.
 * A full receive FIFO (overflow run only). Every line frame may arrive whole, cut at a word boundary with the error bit, or not at all, and ``RX_DROP<p>`` must equal the number cut or lost.
 * A core reset. Frames not yet received are lost, frames that start while ``core_rst_n`` is low may be lost, and the parser drops the frames that it holds open.
 * A clearing write. An event that falls between the start and the end of the transfer may or may not count.
@@ -119,6 +119,8 @@ Checks
      - APB master
    * - One port's line backlog leaves at one chunk in 5 cycles, with one more cycle at each frame start
      - bench (``credits``)
+   * - One port's looped chunks take at most ``STAGE_DEPTH`` / 7 of the parser slots, with the chunks of one port in flight as margin
+     - bench (``looped``)
    * - ``prs_block_reset`` follows the core reset
      - monitor
    * - ``tm_out_valid`` and ``tm_out_data`` repeat the input two cycles later
@@ -153,7 +155,7 @@ A failing run prints ``BENCH FAIL`` with an ``$error``, and a watchdog ends a ru
      - Realignment, and the strip drops.
    * - ``credits``
      - Line traffic at about half rate with looped frames.
-     - Three rounds of withheld credits returned one at a time, ``CREDITS`` while withheld credits run out, a parser draining at 30%, and a case in which a line frame and a looped frame wait on one port at a frame boundary, where the line frame must go first. Last, eight 256-byte frames wait in the receive FIFO of port 0 after a frame of port 1 has used up the block's credits, and once credits return, the 28 chunks after the fourth must take at most 5 cycles each and 6 at a frame start (Shrew-RCL specification, section Receive FIFO depth).
+     - Three rounds of withheld credits returned one at a time, ``CREDITS`` while withheld credits run out, a parser draining at 30%, and a case in which a line frame and a looped frame wait on one port at a frame boundary, where the line frame must go first. Then port 2's merge is held in a 1,280-byte line frame by withheld credits while a looped frame of 28 chunks with skew 1 fills its window, read slots and carry, and single credits must bring both frames whole and in order, the line frame first. Last, eight 256-byte frames wait in the receive FIFO of port 0 after a frame of port 1 has used up the block's credits, and once credits return, the chunks after chunk ``STAGE_DEPTH`` + 2 (the 28 after the fourth at depth 2) must take at most 5 cycles each and 6 at a frame start (Shrew-RCL specification, section Receive FIFO depth).
    * - ``resets_rx``
      - Line and looped traffic on all ports.
      - Each ``rx_rst_n_<p>`` alone at 20.5 ns, at random points, once cutting a frame, once with a start word in the first cycle after it ends, and once with the start word at the first ``rx_clk`` edge that sees the reset input high, where the close must fall after the last word written before the reset and not after the new start word. Receive resets of ports 6 and 7 with a backlog in their FIFOs. ``STATUS`` during a long receive reset. A receive reset swept over eight ``core_clk`` cycles after the tenth word of a frame. Last, a frame on every port cut by its receive reset with no frame after it, so that only the reset can close it. Other ports, looped frames and words already in the FIFO are not disturbed.
@@ -171,7 +173,7 @@ A failing run prints ``BENCH FAIL`` with an ``$error``, and a watchdog ends a ru
      - Only whole frames or frames ending with the error bit reach the parser, ``RX_DROP<p>`` counts them on every port, and a write clears it. With single credits every FIFO stays full, closing word included, while its core side stands still for tens of cycles between grants, so the words that it holds must survive the discarded words that keep arriving.
    * - ``looped``
      - No line traffic. Looped frames for all ports, then for port 4 alone.
-     - Looped chunks take at least 40% of the parser slots and the return stream at least half of the offers. The rate of one port alone is reported.
+     - Looped chunks take at least 40% of the parser slots and the return stream at least half of the offers. The rate of one port alone is reported and may not exceed what its read window allows (Shrew-RCL specification, section Looped rate of one port).
    * - ``fifo_positions``
      - Line frames of 16 to 48 bytes on all ports with every credit withheld, then 130 rounds that each return two credits per port and refill every FIFO with a whole frame and a frame that it cuts.
      - Every FIFO stands full, closing word included, with its core side stopped and a whole frame at its oldest word, at each of its 128 word places (section Full FIFO at every word place). Only whole frames and frames cut with the error bit reach the parser, and ``RX_DROP<p>`` counts the cut ones.
@@ -187,8 +189,8 @@ The run first uses up the credits returned after reset with one-word frames, so 
 With every credit withheld, it then sends each port three 2-word frames, which fill staging and the gearbox, and 129 words, which the FIFO and the first word of the next chunk hold (Shrew-RCL interface, section MAC receive interface).
 These are 25 pairs of a 3-word and a 2-word frame, then a 2-word frame and a frame that the full FIFO cuts after its first word.
 
-Each round returns ``STAGE_DEPTH`` credits per port.
-Every port holds ``STAGE_DEPTH`` staged chunks, so the round robin grants each port two chunks, and its core side takes the words of the next two chunks from the FIFO.
+Each round returns two credits per port at every staging depth.
+Every port holds ``STAGE_DEPTH`` staged chunks, at least two, so the round robin grants each port exactly two chunks, and its core side takes the words of the next two chunks from the FIFO.
 The bench refills those words with a whole frame and a frame that the full FIFO cuts after its first word.
 The chunks keep their sizes, and the full point moves on by 5 words, or by 4 at the pair of 2-word frames.
 One pass over the 26 pairs moves it by 129 words, one place more than the FIFO holds, so five passes, 130 rounds, reach every place with a whole frame at the oldest word.
@@ -198,6 +200,82 @@ After the drain, the bench counts the words of every frame that reached the pars
 The run fails unless every port reached all 128 places with a whole frame there.
 A fault that overwrites that word cuts or loses a whole frame without an ``RX_DROP`` count, which the counter check at the end of the run finds.
 ``make fifo_positions_bad`` runs the test with 64 rounds, which must fail for the places that it misses.
+
+Staging depths
+~~~~~~~~~~~~~~
+
+Sign-off builds the bench at the committed ``STAGE_DEPTH`` of 2 only, because a bench may not override the design's parameters.
+``make bench_depths`` runs it at depths 3 and 4 in the simulator, on copies of ``rcl_pkg`` and ``rcl_bench_pkg`` in ``build/depths/`` with the constant changed and on the committed files otherwise.
+Every run takes seed 1, and every run but ``apb`` also takes seeds 2 and 3 (``+seed=N`` and the simulator's own seed), so each depth has 34 runs.
+A run passes when it ends with ``BENCH PASS`` and the bench has printed the depth that the run was built for.
+The target takes about 33 s with four runs at a time and is not part of CI, which is near its 20 minutes.
+``make bench_depths_bad`` runs ``looped`` and ``workload`` at depth 5, which the slot counters of the decap and the merge cannot hold, and requires both runs to fail in the bench.
+
+Every expectation of the bench that depends on the depth is taken from its own ``STAGE_DEPTH``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Expectation
+     - Depth 2, 3 and 4
+   * - every run
+     - chunks of one port in flight in the reference model, 2 x ``STAGE_DEPTH`` + 8
+     - 12, 14 and 16
+   * - ``credits``
+     - the line backlog is measured from chunk ``STAGE_DEPTH`` + 2
+     - 28, 27 and 26 chunks measured
+   * - ``looped``
+     - one port alone at most ``STAGE_DEPTH`` / 7 chunk per cycle, plus the chunks in flight, over 1,000 cycles
+     - 29.8%, 44.3% and 58.7%
+   * - ``fifo_positions``
+     - ``STAGE_DEPTH`` + 1 frames fill staging and the gearbox, and each round returns two credits per port
+     - 3, 4 and 5 frames
+
+All 34 runs pass at each depth, and the same runs pass at depth 2 (run ``r22_stage_depths``).
+The figures below are the range over seeds 1 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Depth 2
+     - Depth 3
+     - Depth 4
+   * - ``workload``: parser slots used, looped share
+     - 100.0%, 26.9 to 27.5%
+     - 100.0%, 26.9 to 27.6%
+     - 100.0%, 26.8 to 27.5%
+   * - ``credit_to_chunk_cycles`` (``workload`` and ``credits``)
+     - 5
+     - 5
+     - 5
+   * - ``credits``: line backlog against its bound
+     - 147 of 147 cycles
+     - 141 of 141 cycles
+     - 136 of 136 cycles
+   * - ``looped``: all ports, return stream taken
+     - 79.5 to 81.2%, 83.9 to 85.5%
+     - 77.1 to 79.0%, 80.9 to 82.9%
+     - 68.3 to 70.5%, 71.4 to 73.7%
+   * - ``looped``: port 4 alone
+     - 27.4 to 28.0%
+     - 40.8 to 41.6%
+     - 53.2 to 53.5%
+   * - ``jumbo``: looped share, return stream taken
+     - 80.4 to 80.5%, 84.9 to 85.8%
+     - 78.7 to 80.5%, 83.4 to 85.6%
+     - 70.0 to 70.9%, 73.5 to 74.2%
+   * - ``fifo_positions``: word places reached by every port
+     - 128 of 128
+     - 128 of 128
+     - 128 of 128
+
+One port alone gains with the depth as its window allows, at 93 to 98% of ``STAGE_DEPTH`` / 7.
+With all ports looping, depth 4 fills fewer parser slots than depth 2, because the return stream then takes only about 73% of the chunks offered, and the looped rate of all ports is set by the return stream rather than by the windows.
+The writes lose their bank to a read in 28% of their attempts at depth 4 against 16% at depth 2 (``jumbo``, seed 1), although there are fewer reads.
+The cause was not traced further. A port's reads of four consecutive chunks walk the banks in the same order as the writes, which the specification's estimate of about 80% (reads to banks independent of the write's) does not allow for.
+Both runs stay above their bounds of 40% of the slots and half of the offers.
 
 Running
 -------
@@ -354,7 +432,8 @@ The exceptions therefore remove no check that the shift mode needs.
 Not covered
 -----------
 
-* ``STAGE_DEPTH`` 3 and 4, since the bench may not override parameters.
+* ``STAGE_DEPTH`` 3 and 4 in sign-off, which runs the bench at the committed depth alone. ``make bench_depths`` runs every test at both depths outside CI, in the simulator only, so Verilator, coverage, mutants and the netlist simulations were not run at them.
+* The fill of a decap's read slots, which the pins do not show. The decap case of ``credits`` is built so that the window fills the read slots and the carry behind the waiting merge, and an overwritten slot shows at the pins as wrong bytes, but the bench cannot confirm the fill itself.
 * Counter saturation at 0xFFFFFFFF, and a clearing write or a read that meets an event in exactly one ``core_clk`` cycle, in the bench at the pins, which checks only the bounds. The register bench covers both.
 * The line-first rule outside the directed case, and the round-robin order outside the credit phase of ``workload``, because the pins show neither which ports hold a staged chunk nor the cycle in which a merge picks its frame. A check in random traffic would need bounds on both that the documents do not give, and without them it could only pass or raise false errors.
 * The exact cycle in which region and context room is freed, which the interface leaves open.
