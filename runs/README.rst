@@ -299,3 +299,13 @@ The record of each run is in the file of the same name.
      - not routed
      - see record
      - see record
+   * - ``r22_stage_depths``
+     - rcl_top
+     - the bench on the RTL at ``STAGE_DEPTH`` 3 and 4 (``make bench_depths``): 62 of 68 runs, then 68 of 68 after the bench's ``fifo_positions`` round was fixed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
