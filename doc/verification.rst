@@ -432,7 +432,7 @@ The exceptions therefore remove no check that the shift mode needs.
 Not covered
 -----------
 
-* ``STAGE_DEPTH`` 3 and 4 in sign-off, which runs the bench at the committed depth alone. ``make bench_depths`` runs every test at both depths outside CI, in the simulator only, so Verilator, coverage, mutants and the netlist simulations were not run at them.
+* ``STAGE_DEPTH`` 3 and 4 in sign-off, which runs the bench at the committed depth alone. ``make bench_depths`` runs every test at both depths outside CI, in the simulator. Verilator ran each test once at both depths by hand (run ``r22_stage_depths``), and coverage, mutants and the netlist simulations were not run at them.
 * The fill of a decap's read slots, which the pins do not show. The decap case of ``credits`` is built so that the window fills the read slots and the carry behind the waiting merge, and an overwritten slot shows at the pins as wrong bytes, but the bench cannot confirm the fill itself.
 * Counter saturation at 0xFFFFFFFF, and a clearing write or a read that meets an event in exactly one ``core_clk`` cycle, in the bench at the pins, which checks only the bounds. The register bench covers both.
 * The line-first rule outside the directed case, and the round-robin order outside the credit phase of ``workload``, because the pins show neither which ports hold a staged chunk nor the cycle in which a merge picks its frame. A check in random traffic would need bounds on both that the documents do not give, and without them it could only pass or raise false errors.

@@ -84,5 +84,8 @@ With all ports looping, depth 4 fills fewer parser slots than depth 2 (68 to 71%
 A second probe counted, in the ``jumbo`` window with seed 1, 689 of 2,467 write attempts lost to a read at depth 4 and 389 of 2,452 at depth 2, with 1,776 and 2,047 reads.
 The runs' bounds hold, so this is no fault, but the specification's estimate of about 80% does not hold at depth 4, and a deeper staging buffer does not raise the block's looped capacity. The cause of the extra conflicts was not traced.
 
-Not checked: the depths 3 and 4 were run in the simulator alone, not in Verilator, and sign-off's coverage, mutants and netlist simulation were not run at them.
+Verilator, which sign-off uses, built the bench by hand on the same package copies, and each of the twelve runs passed once at depth 3 and at depth 4 with its default seed and ``+period_ns=1``.
+That build is not part of the target.
+
+Not checked: sign-off's coverage, mutants and netlist simulation were not run at depths 3 and 4.
 The mutant draw was not repeated with the changed ``credits`` and ``looped`` at depth 2, and the partition's bench was run only through its design and bench groups.
