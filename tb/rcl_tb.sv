@@ -951,6 +951,7 @@ module rcl_tb;
   endtask
 
   task automatic test_looped();
+    real alone_bound;
     loop_traffic(1024, 1792, 40);
     wait_ns(600.0);
     measure_window(1500.0);
@@ -959,6 +960,13 @@ module rcl_tb;
     wait_ns(300.0);
     measure_window(1000.0);
     report_window("looped, port 4 alone");
+
+    // one port's window allows STAGE_DEPTH reads per round trip of 7 cycles, and chunks read
+    // before the window opened may leave inside it
+    alone_bound = 100.0 * (STAGE_DEPTH * window_cycles / 7.0 + IN_FLIGHT_CHUNKS) / window_cycles;
+    if (percent(window_looped, window_cycles) > alone_bound)
+      bench_error($sformatf("looped, port 4 alone: %0.1f%% of cycles, more than the window allows (%0.1f%%)",
+                            percent(window_looped, window_cycles), alone_bound));
   endtask
 
   task automatic test_strip();
@@ -1008,6 +1016,37 @@ module rcl_tb;
       bench_error($sformatf("port 3 sent its frames in the order %p (bit 30 marks looped), expected two line frames first", order));
   endtask
 
+  // port 2's merge is held inside a long line frame by withheld credits while a 28-chunk looped
+  // frame with skew 1 fills its window, read slots and carry; credits then return one at a time
+  task automatic decap_full();
+    int order[$];
+    int waited = 0;
+    drain();
+    u_parser.hold = 1;
+    board.start_log[2].delete();
+    board.log_starts = 1;
+    line_frame(0, 1280);
+    wait_ns(250.0);
+    if (u_parser.outstanding != 0)
+      bench_error($sformatf("decap case: the block still holds %0d credits", u_parser.outstanding));
+    line_frame(2, 1280);
+    wait_ns(60.0);
+    offer_new(2, 1792, 1);
+    ret_quiet();
+    wait_ns(100.0);
+    u_parser.one_at_a_time = 1;
+    u_parser.hold = 0;
+    while ((board.start_log[2].size() < 2 || board.open[2] != null) && waited < 3000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    drain();
+    board.log_starts = 0;
+    order = board.start_log[2];
+    if (order.size() != 2 || order[0][30] || !order[1][30])
+      bench_error($sformatf("decap case: port 2 sent its frames in the order %p (bit 30 marks looped), expected the line frame first", order));
+  endtask
+
   // a backlog of port 0 leaves at one chunk in 5 cycles and one more cycle at each frame start,
   // once port 1 has used up the credits that the block held
   task automatic line_drain();
@@ -1032,17 +1071,17 @@ module rcl_tb;
       if (prs_valid && prs_meta[2:0] == 3'd0) begin
         chunks++;
         // the chunks that staging and the gearbox held at the release leave faster
-        if (chunks == 4)
+        if (chunks == STAGE_DEPTH + 2)
           first = cycle;
-        if (chunks > 4) begin
+        if (chunks > STAGE_DEPTH + 2) begin
           measured++;
           if (prs_meta[3])
             starts++;
         end
       end
     end
-    $display("INFO line backlog of port 0: %0d chunks after the fourth in %0d cycles, %0d of them frame starts",
-             measured, cycle - first, starts);
+    $display("INFO line backlog of port 0: %0d chunks after chunk %0d in %0d cycles, %0d of them frame starts",
+             measured, STAGE_DEPTH + 2, cycle - first, starts);
     if (chunks < 32)
       bench_error($sformatf("line backlog of port 0: %0d of 32 chunks within 1000 cycles", chunks));
     else if (cycle - first > 5 * measured + starts)
@@ -1084,6 +1123,7 @@ module rcl_tb;
     u_parser.drain_percent = 100;
     $display("FIGURE credit_to_chunk_cycles %0d", u_parser.max_delay);
     line_first();
+    decap_full();
     line_drain();
     $display("INFO parser buffer held up to %0d chunks", u_parser.max_occupied);
   endtask
@@ -1564,9 +1604,10 @@ module rcl_tb;
     // each round takes two chunks of every port and refills their words with a whole frame and
     // a frame cut after its first word, so the full point moves on by 5 words, or 4 at the short
     // pair. A pass over all 129 words moves it by one place, and five passes reach every place.
+    // Two credits a port at every staging depth, since the refill replaces the words of two chunks.
     for (int r = 0; r < rounds; r++) begin
       int taken;
-      u_parser.allowance = STAGE_DEPTH * PORTS;
+      u_parser.allowance = 2 * PORTS;
       while (u_parser.allowance > 0)
         wait_cycles(1);
       // the granted chunks leave, the gearbox refills and the read pointer reaches rx_clk
@@ -1636,6 +1677,7 @@ module rcl_tb;
       void'($urandom(seed));
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
+    $display("INFO STAGE_DEPTH %0d", STAGE_DEPTH);
     for (int p = 0; p < PORTS; p++) begin
       line_on[p] = 0;
       line_seq[p] = $urandom_range(65535);
