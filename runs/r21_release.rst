@@ -66,6 +66,14 @@ The commits after it add the run ``fifo_positions`` to the bench (run ``r20_fifo
            note: survivor 14 (all): rtl/rcl_regfile_128x64.sv:12: 'read_enable & ~scan_en' stuck at 1 ...
 
 The two survivors are those of run ``r20_fifo_positions``, analysed in Shrew-RCL verification (section Surviving mutants).
+After the bench changes of run ``r22_stage_depths`` and with ``fifo_positions`` in the partition's bench too, the same groups ran again on commit ``c296706`` at both levels, with the same outcome:
+
+.. code-block:: text
+
+   rcl_top:  bench 24 of 24, coverage 99.68% lines and 99.56% branches, gatesim 24 of 24,
+             mutants 28 of 30 caught and 20 of 20 in control logic (survivors 9 and 14)
+   rcl_port: bench 16 of 16, coverage 100% and 100%, gatesim 24 of 24,
+             mutants 30 of 30 caught and 19 of 20 in control logic (survivor 106)
 
 View accuracy
 -------------
@@ -150,7 +158,7 @@ Not run or not checked
 ----------------------
 
 * ``make handoff`` end to end; its view step ran on the layouts of the clone, which ``make signoff`` had built.
-* The whole sign-off on the commits after ``4554ad6``; only the four groups above ran there, and the partition's sign-off keeps its eleven bench runs.
+* The whole sign-off on the commits after ``4554ad6``; only the bench, coverage, netlist simulation and mutant groups ran there.
 * A whole rebuild with the make change; the change moves no layout command, and CI ran the partition's flow through placement with it.
 * Scan capture, as before.
 * The cause of the trial's loss on unchanged nets at global routing.
