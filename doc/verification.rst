@@ -340,7 +340,7 @@ The partition's sign-off runs all twelve too (run ``r21_release``).
 They take 6.1 s of simulation in the top's sign-off build and 8.0 s in the partition's (0.25 s to 1.0 s each), and ``fifo_positions`` adds 12 us of simulated time and 0.75 s to 1.05 s (run ``r20_fifo_positions``).
 The line backlog of ``credits`` takes 147 cycles, exactly its bound, with every seed.
 In the sign-off checks the runs reach 99.7% of the top's lines and 99.6% of its branches (runs ``r09_top_signoff`` and ``r21_release``, the latter with ``fifo_positions``), and every line and branch of the partition (runs ``r11_port_signoff`` and ``r21_release``), and CI holds both levels to 90%.
-Sign-off's netlist simulation passes every run on the synthesized netlists of both levels from three random start states and from all ones, ``fifo_positions`` included at the top (run ``r21_release``).
+Sign-off's netlist simulation passes every run on the synthesized netlists of both levels from three random start states and from all ones, ``fifo_positions`` included (run ``r21_release``).
 They catch 30 of the 30 drawn mutants of ``rcl_port`` and 19 of its 20 in control logic, and 28 of 30 drawn mutants of ``rcl_top`` and 20 of its 20 in control logic (run ``r20_fifo_positions``, against 30, 18, 26 and 19 in build ``r18`` and 19 of 20 in the top's control logic in run ``r16_bench_mutants``).
 
 Surviving mutants
