@@ -151,6 +151,7 @@ The repairs on the global routes therefore time the buses slower than they are r
 The first global route of build ``r29``'s clock-tree database, before any repair, already gives the same pieces (25.8 of M2 and 11.0 of M3 on average) and reads the gather out of partition 0 at −109.8 ps, against +2.4 ps in sign-off.
 The router lets a net's ways into its pins leave its layer range, which allows such pieces.
 Capacity on M2 and M3 cut by 90% over the chain band (from y = 204.02) left them at 24.9 and 9.9.
+The variant at partition 0 alone was also taken through detailed routing, which stopped after two starts with 198,238 violations left; its repairs on the global routes had grown the bus nets held to M4 to M7 from 19,088 to 27,608, and the fill step then found one cell off its site.
 Neither variant was kept, and the gather out of partition 0 stays the top's thinnest path, listed with its margin in the README and the integration notes.
 A trial of the buffers with the buses' parasitics on the global routes taken from their placement, or with the pin escape strip closed to M2 and M3 routing, is the next step.
 
