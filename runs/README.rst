@@ -291,12 +291,12 @@ The record of each run is in the file of the same name.
      - 52,080
    * - ``r21_release``
      - rcl_top
-     - trial, global routing: a buffer at the gather's ends, at both ends and at partition 0 alone; not kept
+     - trial: a buffer at the gather's ends, at both ends (global routing) and at partition 0 alone (detailed routing, which did not close); not kept
      - \+57.2 and +71.3 placed; −407.3 and −270.7 on the global routes
      - −30,604 and −128,252 on the global routes
      - not timed
      - see record
-     - not routed
+     - 198,238 router violations (partition 0 alone)
      - see record
      - see record
    * - ``r22_stage_depths``
