@@ -13,6 +13,10 @@ module rcl_apb_master (
 
   localparam int TIMEOUT_CYCLES = 64;
 
+  // The outputs change 1 ns after the rising edge. Set from this task at the edge itself, they
+  // were seen at that edge by some flops of the slave's netlist and not by others.
+  localparam realtime DRIVE_DELAY = 1ns;
+
   bit checks_on = 0;
   longint transfers = 0;
   bit [2:0] reset_history = '0;
@@ -47,13 +51,13 @@ module rcl_apb_master (
                           output logic [31:0] rdata, output bit slverr, output bit abandoned);
     int waited = 0;
     abandoned = 0;
-    psel <= 1;
-    penable <= 0;
-    pwrite <= write;
-    paddr <= address;
-    pwdata <= write ? wdata : $urandom;
+    psel <= #(DRIVE_DELAY) 1;
+    penable <= #(DRIVE_DELAY) 0;
+    pwrite <= #(DRIVE_DELAY) write;
+    paddr <= #(DRIVE_DELAY) address;
+    pwdata <= #(DRIVE_DELAY) write ? wdata : $urandom;
     @(posedge pclk);
-    penable <= 1;
+    penable <= #(DRIVE_DELAY) 1;
     forever begin
       @(posedge pclk);
       if (!rst_n) begin
@@ -71,10 +75,10 @@ module rcl_apb_master (
     end
     rdata = prdata;
     slverr = pslverr;
-    psel <= 0;
-    penable <= 0;
-    pwrite <= $urandom;
-    paddr <= $urandom;
+    psel <= #(DRIVE_DELAY) 0;
+    penable <= #(DRIVE_DELAY) 0;
+    pwrite <= #(DRIVE_DELAY) $urandom;
+    paddr <= #(DRIVE_DELAY) $urandom;
     transfers++;
   endtask
 
