@@ -56,6 +56,8 @@ Clocks and resets
 The receive clocks form two groups, even and odd ports, at +40 ppm and -40 ppm with different phases.
 Eight independent phases cost about a third more run time for little gain, since each port's crossing into ``core_clk`` is already exercised at every phase by the 2.56 ns to 1.0 ns ratio.
 Receive clock edges fall on odd picoseconds and resets change on even ones, a quarter cycle after a ``core_clk`` edge, so no reset edge meets a clock edge.
+The APB master changes its outputs 1 ns after a rising edge of ``apb_clk``.
+Set at the edge itself from its transfer task, they were seen at that edge by some flops of the slave's netlist and not by others, and every access of the top's netlist hung at ``STAGE_DEPTH`` 3 (run ``r24_depth_groups``).
 
 Every run starts with all resets low for 100 ns.
 Checks start only then, so that no output is judged before the reset has acted.
@@ -233,6 +235,10 @@ Every expectation of the bench that depends on the depth is taken from its own `
      - 3, 4 and 5 frames
 
 All 34 runs pass at each depth, and the same runs pass at depth 2 (run ``r22_stage_depths``).
+Sign-off's bench, coverage, mutant and netlist simulation groups were also run at depths 3 and 4 on clones with both constants changed (run ``r24_depth_groups``).
+Both levels give the same bench verdicts, coverage and survivors as at depth 2, except that the partition's ``word_close`` mutant, which sign-off proves equivalent at depths 2 and 3, was left unsettled at depth 4.
+The synthesized netlists pass every run.
+There is no layout at those depths, so the final netlist is simulated at depth 2 alone.
 The figures below are the range over seeds 1 to 3.
 
 .. list-table::
@@ -432,7 +438,7 @@ The exceptions therefore remove no check that the shift mode needs.
 Not covered
 -----------
 
-* ``STAGE_DEPTH`` 3 and 4 in sign-off, which runs the bench at the committed depth alone. ``make bench_depths`` runs every test at both depths outside CI, in the simulator. Verilator ran each test once at both depths by hand (run ``r22_stage_depths``), and coverage, mutants and the netlist simulations were not run at them.
+* Layout, timing and the final netlist's simulation at ``STAGE_DEPTH`` 3 and 4. Sign-off's bench, coverage, mutant and synthesized-netlist groups ran at both depths by hand on changed clones (run ``r24_depth_groups``), and ``make bench_depths`` runs the bench at both depths outside CI.
 * The fill of a decap's read slots, which the pins do not show. The decap case of ``credits`` is built so that the window fills the read slots and the carry behind the waiting merge, and an overwritten slot shows at the pins as wrong bytes, but the bench cannot confirm the fill itself.
 * Counter saturation at 0xFFFFFFFF, and a clearing write or a read that meets an event in exactly one ``core_clk`` cycle, in the bench at the pins, which checks only the bounds. The register bench covers both.
 * The line-first rule outside the directed case, and the round-robin order outside the credit phase of ``workload``, because the pins show neither which ports hold a staged chunk nor the cycle in which a merge picks its frame. A check in random traffic would need bounds on both that the documents do not give, and without them it could only pass or raise false errors.

@@ -329,3 +329,13 @@ The record of each run is in the file of the same name.
      - 0 (DRC and LVS pass)
      - 7,596 own
      - 52,080
+   * - ``r24_depth_groups``
+     - both
+     - sign-off's bench, coverage, mutant and netlist simulation groups at ``STAGE_DEPTH`` 2, 3 and 4; at depth 3 every netlist run of the top hung on APB until the bench's APB master drove its outputs 1 ns after the edge; then all pass (final netlists only at depth 2)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
