@@ -38,6 +38,7 @@ The APB master now changes its outputs 1 ns after the rising edge (``DRIVE_DELAY
 The transfer's cycles are unchanged, since every output is still sampled at the next rising edge.
 The bench's other drivers set their outputs from clocked processes, not from tasks, and were not changed.
 The register bench, which uses the same master, passes with it and its bad cases still fail (``make ci-regs``).
+``make bench_depths`` passes with it too (68 of 68 runs at depths 3 and 4 in 25 s).
 
 Results
 -------
@@ -106,4 +107,3 @@ Not run
 
 * Layout, timing and the layout netlist's simulation at depths 3 and 4.
 * Equivalence at depth 4, and at depth 3 beyond the top's synthesized netlist.
-* ``make bench_depths`` with the new master (its runs are the same bench on the RTL, which sign-off's bench group ran here at both depths).
