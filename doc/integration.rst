@@ -665,8 +665,8 @@ These items stand in ``signoff/pending`` or in runs ``r15_closure``, ``r17_relea
      - 2.24:1 against about 3:1
      - ``r08_top_route``
    * - Scan capture
-     - not simulated
-     -
+     - not simulated, and not a timed mode. The next state that it loads is proved equal to the synthesized netlist's with ``scan_en`` at 0
+     - ``r23_main_signoff``
    * - Views of the top for the chip against flat timing
      - 22.1 to 94.7 ps pessimistic on the ``core_clk`` interfaces, with view hold misses down to −25.2 ps at FF that flat timing does not have, and 176 to 299 ps optimistic for setup at the MAC inputs unless they are given the receive insertion
      - ``r19_bus_chains``

@@ -443,4 +443,7 @@ Not covered
 * Counter saturation at 0xFFFFFFFF, and a clearing write or a read that meets an event in exactly one ``core_clk`` cycle, in the bench at the pins, which checks only the bounds. The register bench covers both.
 * The line-first rule outside the directed case, and the round-robin order outside the credit phase of ``workload``, because the pins show neither which ports hold a staged chunk nor the cycle in which a merge picks its frame. A check in random traffic would need bounds on both that the documents do not give, and without them it could only pass or raise false errors.
 * The exact cycle in which region and context room is freed, which the interface leaves open.
-* Scan shift in the bench, which keeps ``scan_en`` at 0 throughout. The chains are shifted in the scan shift simulation above, and capture is not simulated.
+* Scan shift in the bench, which keeps ``scan_en`` at 0 throughout. The chains are shifted in the scan shift simulation above.
+* Scan capture. No simulation shifts a state in, pulses a functional clock with ``scan_en`` at 0 and shifts the result out.
+  With ``scan_en`` at 0, sign-off's equivalence check proves the next state of every register of the layout netlist equal to that of the synthesized netlist (22,684 registers in the partition, and 6,749 of the top's own with the partitions as boxes, run ``r23_main_signoff``), so the value that a capture loads is the functional one.
+  The change of ``scan_en`` around a capture pulse is neither simulated nor timed, since the specification times only the functional and shift modes.
