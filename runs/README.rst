@@ -339,3 +339,23 @@ The record of each run is in the file of the same name.
      - n/a
      - n/a
      - n/a
+   * - ``r25_main_signoff``
+     - rcl_port
+     - release sign-off of main (``846a77c``, new APB master) from a clean clone, rebuilt identical to build ``r29``: SIGNOFF PASS
+     - \+78.9
+     - 0
+     - \+6.3 (FF)
+     - n/a
+     - 0
+     - 11,757 (65.6%)
+     - 51,909
+   * - ``r25_main_signoff``
+     - rcl_top
+     - GDS (rebuilt identical to build ``r29``), release sign-off of main from a clean clone: SIGNOFF FAIL on the two pending rows alone (placement, goals); ``make handoff`` 24 of 24 views
+     - \+2.4 (sign-off)
+     - 0
+     - \+4.1 (FF, sign-off)
+     - n/a
+     - 0 (DRC and LVS pass)
+     - 7,596 own
+     - 52,080
