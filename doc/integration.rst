@@ -365,8 +365,9 @@ Every clock must run while a reset is low, the eight receive clocks included.
      - the APB slave in ``apb_clk``
 
 ``core_rst_n`` clears the receive side of each FIFO through that port's own ``rx_clk``, so a receive clock that stops with its link must be replaced by a running clock before ``core_rst_n`` or that port's ``rx_rst_n`` is applied.
-A domain leaves reset on the third rising edge of its clock after the input rises, and no interface accepts a transfer before then.
-While the core domain is in reset ``prs_block_reset`` is 1, ``ret_ready`` is 0, ``prs_credit`` is ignored, and ``tm_out_valid`` is 0 until two cycles after it leaves reset.
+A domain leaves reset on the third rising edge of its clock after the input rises, and no interface accepts a transfer before then, except the MAC receive interface and the traffic manager bus, which take their boundaries one cycle earlier (Shrew-RCL interface, section Clocks and resets).
+While the core domain is in reset ``prs_block_reset`` is 1, ``ret_ready`` is 0 and ``prs_credit`` is ignored.
+``tm_out_valid`` is 0 while ``prs_block_reset`` is 1 and in the first cycle after it, and the first input that it repeats is that of the last cycle in which ``prs_block_reset`` is 1.
 The parser credit count starts at 0, so the parser must return its credits after ``prs_block_reset`` falls.
 
 The four-state simulation of the routed netlists (build ``r18``) finds all seven control outputs and the data outputs known after reset.

@@ -9,6 +9,7 @@ Behaviour inside the block is described in the Shrew-RCL specification.
 Bytes are numbered from 0 at the least significant end of every bus, so byte ``i`` of a 512-bit chunk is ``data[8*i+7:8*i]``.
 A chunk carries 0 to 64 bytes, always packed from byte 0, and the bytes past its count are 0 on every bus that the block drives.
 Chunk words of the MAC interface are placed in order, so word ``k`` of a chunk occupies bits ``[128*k+127:128*k]``.
+An input is ignored while its ``mac<p>_valid``, ``ret_valid`` or ``apb_psel`` is 0, and so are the bytes past the count of a MAC end word or of a return chunk, and ``scan_in`` while ``scan_en`` is 0.
 
 Clocks and resets
 -----------------
@@ -62,11 +63,15 @@ Each reset must be held low for at least its minimum length, with every clock ru
 
 A reset of one domain alone leaves the others working, with these outcomes:
 
-* ``core_rst_n`` alone: every stored line and looped frame is lost, every counter and register returns to its reset value, and the parser credit count becomes zero. ``prs_block_reset`` is 1 while the core domain is in reset. The MAC side of each port discards words until the first start word after its FIFO has left reset. An APB transfer that meets the core reset completes with ``apb_pslverr`` = 1, read data 0 and no effect.
-* ``rx_rst_n_<p>`` alone: port ``p`` discards MAC words while its receive logic is in reset and until the next start word after it. A line frame that was open in the FIFO is closed at the parser with an error chunk after the last word that was written before the reset. Frames of other ports, looped frames and words already in the FIFO are not affected.
-* ``apb_rst_n`` alone: an APB transfer in progress is abandoned. A register write that has already reached ``core_clk`` takes effect, one that has not is lost. ``apb_pready`` is 0 while the APB slave is in reset.
+* ``core_rst_n`` alone: every stored line and looped frame is lost, every counter and register returns to its reset value, and the parser credit count becomes zero. ``prs_block_reset`` is 1 while the core domain is in reset. The MAC side of each port discards words over the window given below and then until the next start word. An APB transfer that meets the core reset completes with ``apb_pslverr`` = 1, read data 0 and no effect.
+* ``rx_rst_n_<p>`` alone: port ``p`` discards MAC words over the window given below and then until the next start word. A line frame that was open in the FIFO is closed at the parser with an error chunk after the last word that was written before the reset. Frames of other ports, looped frames and words already in the FIFO are not affected.
+* ``apb_rst_n`` alone: an APB transfer in progress is abandoned. Such a transfer can still end with ``apb_pready`` = 1, after ``apb_psel`` has fallen, until the APB slave is in reset. A register write that has already reached ``core_clk`` takes effect, one that has not is lost. ``apb_pready`` is 0 while the APB slave is in reset.
 
-No interface accepts a transfer while the logic behind it is in reset: ``ret_ready`` and ``apb_pready`` are 0, MAC words are discarded, ``prs_credit`` is ignored and ``tm_out_valid`` is 0.
+No interface accepts a transfer while the logic behind it is in reset: ``ret_ready`` and ``apb_pready`` are 0 and ``prs_credit`` is ignored.
+The MAC receive interface and the traffic manager bus take their boundaries one cycle earlier:
+
+* MAC words pass an input register first, so port ``p`` discards the words sampled from the second rising edge of ``rx_clk_<p>`` after ``rx_rst_n_<p>`` or ``core_rst_n`` falls to the first edge after it rises.
+* The traffic manager bus repeats the input of the last cycle in reset (section Traffic manager bus).
 
 MAC receive interface
 ---------------------
@@ -114,6 +119,7 @@ Return stream
 
 From the end of the ingress pipeline, in ``core_clk``.
 A chunk is transferred in a cycle in which ``ret_valid`` and ``ret_ready`` are both 1.
+``ret_valid`` may fall before its chunk is taken.
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +231,8 @@ After the core domain leaves reset, chunks are discarded until the next ``start`
 A frame that is not dropped is *stored*, and ``LOOP_IN`` counts one.
 
 ``ret_ready`` may fall for a cycle when a chunk write meets a loop buffer read of the same bank.
-With reads in every cycle the block still accepts at least one chunk in every two cycles.
+With reads in every cycle the block still accepts at least one chunk in every two cycles, with one exception.
+A start inside a stored frame takes one more cycle, so ``ret_ready`` can then stay 0 for two cycles in a row.
 
 Parser interface
 ----------------
@@ -325,14 +332,14 @@ Order
 * The chunks of one frame reach the parser in order, with no chunk of another frame of the same port between them. A frame that has started is sent to its end, whatever arrives for the port in the meantime.
 * Frames of one port leave in the order in which they became ready: line frames in MAC order, looped frames in the order in which they were stored.
 * At a frame boundary a port sends a waiting line frame before a waiting looped frame. A line frame is waiting from the cycle in which its first word is visible on the ``core_clk`` side of the receive FIFO. A looped frame is sent only when no line word is on its way, which means that the FIFO holds no word visible in ``core_clk`` and the gearbox holds no part of a chunk. The order between a looped frame and a line frame whose first word is still crossing into ``core_clk`` is therefore free.
-* Chunks of different ports interleave freely. The arbiter grants one port a cycle while it holds a credit, round-robin among the ports with staged chunks. It takes the lowest such port above the port granted last, else the lowest such port, and after a reset it starts from port 0. A chunk can be granted 3 cycles after it enters staging, at the earliest. While a credit is returned in every cycle, every port that keeps a chunk staged gets at least one slot in eight.
+* Chunks of different ports interleave freely. The arbiter grants one port a cycle while it holds a credit, round-robin among the ports with staged chunks. It takes the lowest such port above the port granted last, else the lowest such port, and after a reset it takes the lowest such port. A chunk can be granted 3 cycles after it enters staging, at the earliest. While a credit is returned in every cycle, every port that keeps a chunk staged gets at least one slot in eight.
 
 Traffic manager bus
 -------------------
 
 In ``core_clk``.
 ``tm_out_valid`` and ``tm_out_data`` repeat ``tm_in_valid`` and ``tm_in_data`` exactly two cycles later.
-``tm_out_valid`` is 0 while the core domain is in reset and for two cycles after it leaves reset.
+``tm_out_valid`` is 0 while ``prs_block_reset`` is 1 and in the first cycle after it, and the first input that it repeats is that of the last cycle in which ``prs_block_reset`` is 1.
 
 .. list-table::
    :header-rows: 1
@@ -359,8 +366,9 @@ APB interface
 An APB3 slave in ``apb_clk``: ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]`` in, and ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr`` out.
 Every register is 32 bits wide at a word address, and ``apb_paddr[1:0]`` is ignored.
 Each transfer crosses into ``core_clk`` and back, so ``apb_pready`` comes after several wait states.
-``apb_pready`` is 1 only in the last cycle of an access phase, and 0 in the setup phase, between transfers and in reset.
+``apb_pready`` is 1 only in the last cycle of an access phase, and 0 in the setup phase, between transfers and in reset, except at the end of a transfer that ``apb_rst_n`` abandons (section Clocks and resets).
 An address not in the map reads 0, ignores a write and completes with ``apb_pslverr`` = 1.
+A write to ``ID``, ``STATUS`` or ``CREDITS`` has no effect and completes without ``apb_pslverr``.
 
 .. list-table::
    :header-rows: 1

@@ -136,6 +136,7 @@ Read windows
 ~~~~~~~~~~~~
 
 Every port has a read window of ``STAGE_DEPTH`` chunks.
+The window is the limit on looped chunks that a port admits ahead of its line traffic, and a looped frame that the merge has picked is still merged whole.
 The reentry unit fetches the context entry of the port's oldest eligible frame and starts reading at chunk ``floor(strip / 64)``, so chunks that hold header bytes alone are never read.
 It starts at most one read per cycle, in round-robin order over the ports whose window has room.
 A read takes a window slot, and the slot returns when the partition raises ``win_free``.
@@ -316,7 +317,9 @@ Return stream rate
 ~~~~~~~~~~~~~~~~~~
 
 A write loses its bank to a read in at most one cycle of two, because a write that has lost its bank owns it in the next cycle.
-The ingress therefore writes at least one chunk in every two cycles while reads go on in every cycle, and ``ret_ready`` never stays 0 for two cycles in a row while a chunk is offered.
+The ingress therefore writes at least one chunk in every two cycles while reads go on in every cycle, and ``ret_ready`` does not stay 0 for two cycles in a row while a chunk is offered, with one exception.
+A start inside a stored frame takes one more cycle, so ``ret_ready`` can then stay 0 for two cycles in a row.
+No write is pending after such a cut, so ``ret_ready`` never stays 0 for three cycles in a row.
 With reads in every cycle to a bank independent of the write's, a write loses one time in four, so about 80% of the offered chunks are taken.
 At ``STAGE_DEPTH`` 4 the reads are not independent of the writes, and the bench measured about 73% with all ports looping (Shrew-RCL verification, section Staging depths).
 The half-rate bound is to be confirmed by the bench runs ``jumbo`` and ``looped``.
@@ -388,7 +391,7 @@ Resets
 ------
 
 Every reset input is synchronized into each domain that it resets through two flops of that domain, on assertion and on release, and no flop of the design has an asynchronous reset.
-A domain is in reset from the second rising edge after its input falls to the second rising edge after it rises, and registers with a synchronous reset take their value at the first edge in reset.
+The edges on which a domain enters and leaves reset, and what each interface accepts at those edges, are given in the Shrew-RCL interface (section Clocks and resets).
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +401,7 @@ A domain is in reset from the second rising edge after its input falls to the se
      - Alone
    * - ``core_rst_n``
      - every ``core_clk`` flop, both sides of every receive FIFO (the ``rx_clk`` side through its own synchronizer), the ``core_clk`` side of the APB crossing
-     - All stored frames, counters and registers are lost. ``prs_block_reset`` is 1, the credit count returns to 0 and the return stream is discarded up to the next ``start``. Each MAC side discards words up to the first start word after its FIFO leaves reset. An APB transfer that meets the reset ends with ``apb_pslverr``.
+     - All stored frames, counters and registers are lost. ``prs_block_reset`` is 1, the credit count returns to 0 and the return stream is discarded up to the next ``start``. Each MAC side discards words up to the first start word after its discard window. An APB transfer that meets the reset ends with ``apb_pslverr``.
    * - ``rx_rst_n_<p>``
      - the receive frame state of port ``p`` in ``rx_clk_<p>``
      - Writes stop, the FIFO's pointers and words are kept, and the ``core_clk`` side closes the open frame with an error chunk after the last word written before the reset. Other ports and looped frames go on.
@@ -407,7 +410,6 @@ A domain is in reset from the second rising edge after its input falls to the se
      - A transfer in progress is abandoned. A write that has reached ``core_clk`` takes effect. Registers keep their values.
 
 The receive reset status reaches ``core_clk`` through a synchronizer, delayed two ``rx_clk`` cycles past the last pointer update, so the core side knows the last word of the cut frame before it closes it.
-No interface accepts a transfer while the logic behind it is in reset, as the Shrew-RCL interface states (section Clocks and resets).
 
 When several resets are low together, each domain enters and leaves reset on its own edges and the order of release is free.
 The FIFO pointers are cleared by the core reset alone, and the APB crossing recovers through its handshake, so no release order can leave a pointer pair or a request out of step.

@@ -68,7 +68,7 @@ A MAC word is accepted for certain when the reset inputs of its port were high a
 A frame that meets the open edge may arrive whole, cut with the error bit, or not at all, and the scoreboard checks that a cut frame keeps every word written before the reset.
 At the release of a receive reset the open edge is narrower, because the port discards words until the next start word after the reset.
 A start word that meets the release is taken or discarded together with its whole frame, so that frame may be lost but never cut.
-Outputs are held to the reset state from the third edge after the input falls to the second after it rises (``prs_block_reset``, ``apb_pready``, ``tm_out_valid`` with its two extra cycles).
+``prs_block_reset``, ``ret_ready``, ``apb_pready`` and ``tm_out_valid`` are checked against the reset window and the boundary rules of the Shrew-RCL interface (sections Clocks and resets, and Traffic manager bus).
 
 Reference model
 ~~~~~~~~~~~~~~~
@@ -115,7 +115,7 @@ Checks
      - parser checker
    * - No chunk without a credit, no more chunks than parser places
      - parser model
-   * - ``ret_ready`` is 0 in reset, and never 0 in two cycles in a row while a chunk is offered
+   * - ``ret_ready`` is 0 in reset, and never 0 in two cycles in a row while a chunk is offered, which is stricter than the interface (section Not covered)
      - monitor
    * - ``apb_pready`` is 0 in reset, and outside reset 1 only in the last cycle of an access phase
      - APB master
@@ -443,6 +443,7 @@ Not covered
 * Counter saturation at 0xFFFFFFFF, and a clearing write or a read that meets an event in exactly one ``core_clk`` cycle, in the bench at the pins, which checks only the bounds. The register bench covers both.
 * The line-first rule outside the directed case, and the round-robin order outside the credit phase of ``workload``, because the pins show neither which ports hold a staged chunk nor the cycle in which a merge picks its frame. A check in random traffic would need bounds on both that the documents do not give, and without them it could only pass or raise false errors.
 * The exact cycle in which region and context room is freed, which the interface leaves open.
+* A ``ret_ready`` of 0 in two cycles in a row after a start inside a stored frame. A start inside a stored frame takes one more cycle, so ``ret_ready`` can then stay 0 for two cycles in a row (Shrew-RCL interface, section Return stream). The monitor counts every such pair as an error, and no run has produced one, so the case is not exercised.
 * Scan shift in the bench, which keeps ``scan_en`` at 0 throughout. The chains are shifted in the scan shift simulation above.
 * Scan capture. No simulation shifts a state in, pulses a functional clock with ``scan_en`` at 0 and shifts the result out.
   With ``scan_en`` at 0, sign-off's equivalence check proves the next state of every register of the layout netlist equal to that of the synthesized netlist (22,684 registers in the partition, and 6,749 of the top's own with the partitions as boxes, run ``r23_main_signoff``), so the value that a capture loads is the functional one.

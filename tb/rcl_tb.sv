@@ -357,8 +357,8 @@ module rcl_tb;
       block_reset_seen = prs_block_reset;
       cycles_since_reset = prs_block_reset ? 0 : cycles_since_reset + 1;
 
-      // prs_block_reset from the third edge after core_rst_n falls to the second after it rises,
-      // with one cycle of slack at each end for its output register
+      // prs_block_reset over the reset window, with one cycle of slack at each end for its
+      // output register
       if (!core_samples[1] && !core_samples[2] && !prs_block_reset)
         bench_error("prs_block_reset is 0 while the core domain is in reset");
       if (core_samples[0] && core_samples[1] && core_samples[2] && prs_block_reset)

@@ -22,9 +22,9 @@ module rcl_tm_checker (
     in_data = '0;
   end
 
-  // the synchronized reset holds both stages from the third edge after core_rst_n falls to the
-  // second after it rises and the output stays 0 for two cycles more, while the first cycle of
-  // the reset may still carry the input of two cycles before and is not judged
+  // both stages follow the synchronized reset, so the output is 0 in the reset window and the
+  // cycle after it, and then repeats the input of two cycles before, that of the last cycle in
+  // reset included; the first cycle of the reset may still carry an earlier input and is not judged
   always @(posedge clk) begin
     if (checks_on) begin
       if (!reset_history[2] || !reset_history[3]) begin
