@@ -136,23 +136,28 @@ check_floorplan: check_floorplan_port check_floorplan_top
 
 check_floorplan_port:
 	$(FLOORPLAN_CHECK) --level rcl_port --def $(PORT_RESULTS)/3_place.def \
-	  --config flow/rcl_port/config.mk --lef $(ASAP7_LEFS)
+	  --config flow/rcl_port/config.mk --lef $(ASAP7_LEFS) --pending signoff/pending
 
 check_floorplan_top:
 	$(FLOORPLAN_CHECK) --level rcl_top --def $(TOP_RESULTS)/3_place.def \
-	  --config flow/rcl_top/config.mk --lef $(ASAP7_LEFS) $(MACRO_LEFS) $(PORT_ROUTED_VIEWS)/rcl_port.lef
+	  --config flow/rcl_top/config.mk --lef $(ASAP7_LEFS) $(MACRO_LEFS) $(PORT_ROUTED_VIEWS)/rcl_port.lef \
+	  --pending signoff/pending
 
 # the bad case must fail for these reasons, and not by a crash
 FLOORPLAN_BAD = tests/cases/floorplan_bad
 check_floorplan_bad:
 	mkdir -p $(FLOW_BUILD)
 	$(FLOORPLAN_CHECK) --level rcl_top --def $(FLOORPLAN_BAD)/bad.def \
-	  --config $(FLOORPLAN_BAD)/config.mk --lef $(ASAP7_LEFS) $(MACRO_LEFS) \
+	  --config $(FLOORPLAN_BAD)/config.mk --lef $(ASAP7_LEFS) $(MACRO_LEFS) --pending $(FLOORPLAN_BAD)/pending \
 	  > $(FLOW_BUILD)/check_floorplan_bad.log; test $$? -eq 1
+	grep -F "outline 2.50:1 is outside 2.70:1 to 3.30:1, and the aspect_ratio row of the pending list gives 2.24:1" \
+	  $(FLOW_BUILD)/check_floorplan_bad.log
 	grep -F "in orientation E" $(FLOW_BUILD)/check_floorplan_bad.log
 	grep -F "chain 64 mixes clocks" $(FLOW_BUILD)/check_floorplan_bad.log
 	grep -F "routing layers are M2 to M8" $(FLOW_BUILD)/check_floorplan_bad.log
 	grep -F "pin scan_out[64] is on the north edge" $(FLOW_BUILD)/check_floorplan_bad.log
+	grep -F "pin prs_valid is on M4, M5/M7 wanted" $(FLOW_BUILD)/check_floorplan_bad.log
+	grep -F "pin prs_valid lies over memory ram1" $(FLOW_BUILD)/check_floorplan_bad.log
 	grep -F "was not swapped for a scan flop" $(FLOW_BUILD)/check_floorplan_bad.log
 
 flow_clean:
