@@ -236,12 +236,32 @@ ci: ci-bench parser_check_bad ci-regs ci-flow ci-equivalence ci-early ci-floorpl
 ci-regs: regs_bench regs_bench_bad
 
 # every level from a clean checkout to GDS, then the whole sign-off of each
-# and the project's own target checks, all of them run before the verdict
+# and the project's own checks, all of them run before the verdict: the
+# targets, the netlist simulations, the floorplan and scan targets and the
+# router's placement and supply checks of the routed top, the bench at the
+# other staging depths, the register bench in the simulator, the protocol
+# models, and the hand-off views with their listing and accuracy, each
+# check with its bad case
+SIGNOFF_CHECKS := targets targets_port gatesim check_floorplan check_floorplan_bad top_checks top_checks_bad \
+  bench_depths bench_depths_bad fifo_positions_bad regs_sim model \
+  handoff_views handoff_list_bad skew_export_bad gds_cells_bad abstract_bad timing_model_bad \
+  top_view_accuracy top_view_accuracy_bad
+
 signoff: top_final
 	status=0; \
 	$(SIGNOFF) run signoff/rcl_port.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/rcl_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k targets targets_port scan_shift_sim four_state_reset_sim || status=1; \
+	rm -rf $(BUILD_DIR)/signoff/checks; \
+	mkdir -p $(BUILD_DIR)/signoff/checks; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  log=$(BUILD_DIR)/signoff/checks/$$check.log; \
+	  if $(MAKE) --no-print-directory $$check < /dev/null > $$log 2>&1; then \
+	    echo "PASS $$check"; \
+	  else \
+	    echo "FAIL $$check, log in $$log"; tail -n 20 $$log; status=1; \
+	  fi; \
+	done | tee $(BUILD_DIR)/signoff/checks/summary.txt; \
+	[ $$(grep -c '^PASS ' $(BUILD_DIR)/signoff/checks/summary.txt) -eq $(words $(SIGNOFF_CHECKS)) ] || status=1; \
 	exit $$status
 
 # map of the top's static drop on VDD from its last whole sign-off, against

@@ -70,7 +70,7 @@ The bench runs are those of Shrew-RCL verification, section Runs.
      - The traffic manager bus, the write bus, a chained read bus and the context writes needed about 1,640 wires across a bank, against about 1,270 tracks after the global router's derating.
      - high
      - The traffic manager bus runs on M6 over the partition row. The write bus and the bank select leave the middle of the band in both directions, and the band is about 110 um tall. Shrew-RCL floorplan keeps a cut table.
-     - Global route of the top with no overflow (planned), cut table in Shrew-RCL floorplan
+     - Cut table in Shrew-RCL floorplan, detailed routing of the top with no violation (sign-off's routing and DRC checks in ``make signoff``). The global route reports overflow against the half of each layer that it may fill (Shrew-RCL floorplan, section Global routing), so it does not confirm the cut.
    * - R10
      - Port budgets and clock insertion
      - With port budgets counted from the ``core_clk`` pin, the traffic manager outputs and the partition outputs missed by 50 to 100 ps.
@@ -82,7 +82,7 @@ The bench runs are those of Shrew-RCL verification, section Runs.
      - Origins at 6 + 84k um lay 12 or 24 nm off the top's M3 tracks for five of the eight partitions.
      - medium
      - Origins lie on a 0.144 um grid in x and on the 4.32 um grid of rows and M4 and M6 tracks in y.
-     - Floorplan check in CI, detailed routing with no pin-access errors
+     - The top's floorplan check (``make check_floorplan_top``, in ``make signoff``), which holds every partition origin to both grids, and sign-off's routing check of the top in ``make signoff``
    * - R12
      - A 64-word receive FIFO overflowed during one long looped frame
      - Under the guaranteed round-robin share, a 28-chunk looped frame takes up to 28 x 8 = 224 cycles, and 88 line words arrive meanwhile.
@@ -111,8 +111,8 @@ The bench runs are those of Shrew-RCL verification, section Runs.
      - The top's drop analysis had no power figure for the partitions
      - The partitions draw their current through the top's grid, but the top's static IR-drop analysis had no figure for it.
      - medium
-     - Each partition's power comes from its own sign-off run, applied at its strap pins. Open, because that run has not been made yet.
-     - Top sign-off drop check after the partition run (planned)
+     - Each partition's power comes from its own sign-off run, applied at its strap pins.
+     - The top's sign-off drop check, which ``make signoff`` runs after the partition's sign-off (run ``r17_release``)
    * - R17
      - The single merge token left the parser idle under light line load
      - With one token, one port at a time merged a looped frame at about ``STAGE_DEPTH`` / 6 chunk per cycle, a third at depth 2, so about two thirds of the parser slots stood idle with little line traffic.
@@ -124,7 +124,7 @@ The bench runs are those of Shrew-RCL verification, section Runs.
      - 579 pins at two M5 tracks each, between the centre and 8 um over bank 2, left too few free tracks once the M5 straps were taken out, and about 170 pins lay over the context table and bank 2, where only M5 and above can reach them.
      - medium
      - The parser pins alternate between M5 and M7 and end 1 um west of the context table, so none lies over a macro.
-     - Floorplan check in CI, global route of run ``r13_top_gather``
+     - The top's floorplan check (``make check_floorplan_top``, in ``make signoff``), which holds the parser pins to M5 and M7 in the east half of the north edge and every north pin clear of the memories, and the global route of run ``r13_top_gather``
    * - R19
      - Skew on the parser register costs hold buffers
      - A late clock of about 120 ps at SS on the parser register leaves the short branches from partitions 3 and 4 about 50 ps short of hold at FF on all 577 bits, about 4,600 delay cells, which would break the top's 10% share.

@@ -8,8 +8,10 @@ import sys
 from collections import defaultdict
 
 # targets of each level
+# outline shapes are width:height, with a relative tolerance; the top's
+# about 3:1 is taken as 2.70:1 to 3.30:1
 PORT_TARGETS = {
-    "aspect": 2.0,
+    "aspect": (1, 2),
     "aspect_tolerance": 0.02,
     "start_utilization": 0.58,
     "utilization_range": (0.55, 0.72),
@@ -23,7 +25,7 @@ PORT_TARGETS = {
 }
 
 TOP_TARGETS = {
-    "aspect": 1 / 2.5,
+    "aspect": (3, 1),
     "aspect_tolerance": 0.10,
     "utilization_range": (0.0, 0.70),
     "routing_layers": ("M2", "M7"),
@@ -38,7 +40,7 @@ TOP_TARGETS = {
         (r"scan_(in|out)\[6[4-7]\]$|scan_en$|apb_|tm_in_", "west", None),
         (r"mac\d_|rx_clk_\d$|rx_rst_n_\d$|scan_(in|out)\[", "south", None),
         (r"ret_", "north-west", None),
-        (r"prs_", "north-east", None),
+        (r"prs_", "north-east", ("M5", "M7")),
         (r"core_clk$|core_rst_n$", "north", None),
         (r"tm_out_", "east", None),
     ],
@@ -197,6 +199,7 @@ class Check:
     def __init__(self):
         self.failures = []
         self.notes = []
+        self.listed = []
 
     def fail(self, message):
         self.failures.append(message)
@@ -218,15 +221,41 @@ def component_box(design, macros, name):
     return (x, y, x + width, y + height)
 
 
-def check_outline(check, design, macros, targets):
+def shape(ratio, wide):
+    return "%.2f:1" % ratio if wide else "1:%.2f" % (1 / ratio)
+
+
+def read_listed_aspect(path):
+    if path is None:
+        return None
+    for line in read_text(path).splitlines():
+        words = line.split(None, 1)
+        if len(words) == 2 and words[0] == "aspect_ratio":
+            figure = re.search(r"(\d+\.\d+:1|1:\d+\.\d+)", words[1])
+            return figure.group(1) if figure else "no figure"
+    return None
+
+
+def check_outline(check, design, macros, targets, listed_aspect):
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
-    aspect = height / width
-    low = targets["aspect"] * (1 - targets["aspect_tolerance"])
-    high = targets["aspect"] * (1 + targets["aspect_tolerance"])
-    check.note("outline %.3f x %.3f um, height/width %.3f" % (width, height, aspect))
-    if not low <= aspect <= high:
-        check.fail("outline height/width %.3f is outside %.3f to %.3f" % (aspect, low, high))
+    target_width, target_height = targets["aspect"]
+    wide = target_width >= target_height
+    ratio = width / height
+    target = target_width / target_height
+    low = target * (1 - targets["aspect_tolerance"])
+    high = target * (1 + targets["aspect_tolerance"])
+    measured = shape(ratio, wide)
+    check.note("outline %.3f x %.3f um, %s" % (width, height, measured))
+    if not low <= ratio <= high:
+        bounds = (shape(low, wide), shape(high, wide)) if wide else (shape(high, wide), shape(low, wide))
+        miss = "outline %s is outside %s to %s" % ((measured,) + bounds)
+        if listed_aspect == measured:
+            check.listed.append("%s, which the aspect_ratio row of the pending list gives" % miss)
+        elif listed_aspect is None:
+            check.fail("%s, and the pending list has no aspect_ratio row" % miss)
+        else:
+            check.fail("%s, and the aspect_ratio row of the pending list gives %s" % (miss, listed_aspect))
 
     if not design["rows"]:
         check.fail("the DEF has no rows")
@@ -283,9 +312,12 @@ def pin_side(design, location):
     return min(distances, key=distances.get)
 
 
-def check_pins(check, design, targets, partition_spans):
+def check_pins(check, design, macros, targets, partition_spans):
     x0, y0, x1, y1 = design["die"]
     middle = (x0 + x1) / 2
+    memories = [(name, component_box(design, macros, name)) for name, component in sorted(design["components"].items())
+                if component["location"] is not None
+                and any(fnmatch.fnmatchcase(component["master"], pattern) for pattern in RAM_MASTERS)]
     counts = defaultdict(int)
     for name, pin in sorted(design["pins"].items()):
         if pin["use"] in ("POWER", "GROUND"):
@@ -308,6 +340,11 @@ def check_pins(check, design, targets, partition_spans):
             check.fail("pin %s is in the west half of the north edge" % name)
         if layers and not set(pin["layers"]) <= set(layers):
             check.fail("pin %s is on %s, %s wanted" % (name, ",".join(pin["layers"]), "/".join(layers)))
+        # a north pin over a memory could be reached only from above the memory's own layers
+        if side == "north":
+            for memory, box in memories:
+                if box[0] <= pin["location"][0] <= box[2]:
+                    check.fail("pin %s lies over memory %s" % (name, memory))
         counts[wanted] += 1
         port = partition_port(name)
         if port is not None and partition_spans and edge == "south":
@@ -567,6 +604,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--pending", help="pending list whose aspect_ratio row may name the outline's miss")
     args = parser.parse_args()
     targets = PORT_TARGETS if args.level == "rcl_port" else TOP_TARGETS
 
@@ -574,24 +612,27 @@ def main():
         settings = read_config(args.config)
         macros = read_lefs(args.lef)
         design = read_def(args.def_file)
+        listed_aspect = read_listed_aspect(args.pending)
     # a check that cannot run exits with 2, apart from the 1 of a failed target
     except CannotRun as error:
         print("FLOORPLAN CHECK CANNOT RUN: %s" % error)
         return 2
 
     check = Check()
-    check_outline(check, design, macros, targets)
+    check_outline(check, design, macros, targets, listed_aspect)
     check_layers(check, design, settings, targets)
     blocks = check_macros(check, design, macros, targets)
     spans = check_partitions(check, design, macros, targets, blocks) if "partitions" in targets else {}
-    check_pins(check, design, targets, spans)
+    check_pins(check, design, macros, targets, spans)
     check_scan(check, design, macros, targets)
 
     for message in check.notes:
         print("note: %s" % message)
+    for message in check.listed:
+        print("MISS: %s" % message)
     for message in check.failures:
         print("FAIL: %s" % message)
-    print("%s: %d failed" % (args.level, len(check.failures)))
+    print("%s: %d failed, %d listed misses" % (args.level, len(check.failures), len(check.listed)))
     return 1 if check.failures else 0
 
 

@@ -14,7 +14,7 @@ COMPONENTS 6 ;
     - out_buffer BUFx2_ASAP7_75t_R + PLACED ( 9720 1080 ) N ;
     - spare_flop DFFHQNx1_ASAP7_75t_R + PLACED ( 14040 1080 ) N ;
 END COMPONENTS
-PINS 6 ;
+PINS 7 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
       + PORT
         + LAYER M7 ( -272 -5000 ) ( 272 5000 )
@@ -39,13 +39,18 @@ PINS 6 ;
       + PORT
         + LAYER M5 ( -12 -150 ) ( 12 150 )
         + FIXED ( 60000 99850 ) N ;
+    - prs_valid + NET prs_valid + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -150 -12 ) ( 150 12 )
+        + FIXED ( 160000 99850 ) N ;
 END PINS
-NETS 6 ;
+NETS 7 ;
     - core_clk ( PIN core_clk ) ( core_flop CLK ) ;
     - apb_clk ( PIN apb_clk ) ( apb_flop CLK ) ( spare_flop CLK ) ;
     - scan_in[64] ( PIN scan_in[64] ) ( core_flop SI ) ;
     - chain_0 ( core_flop QN ) ( apb_flop SI ) ;
     - chain_1 ( apb_flop QN ) ( out_buffer A ) ;
     - scan_out[64] ( PIN scan_out[64] ) ( out_buffer Y ) ;
+    - prs_valid ( PIN prs_valid ) ;
 END NETS
 END DESIGN
