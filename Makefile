@@ -225,6 +225,16 @@ ci-early: port_place port_abstract synth-rcl_top
 
 ci-floorplan: check_floorplan_port check_floorplan_bad
 
+# the same targets on the routed layouts that sign-off judges, where the
+# wiring layers are read from the wires themselves
+.PHONY: check_floorplan_routed
+check_floorplan_routed:
+	$(FLOORPLAN_CHECK) --level rcl_port --def $(PORT_RESULTS)/6_final.def \
+	  --config flow/rcl_port/config.mk --lef $(ASAP7_LEFS) --pending signoff/pending
+	$(FLOORPLAN_CHECK) --level rcl_top --def $(TOP_RESULTS)/6_final.def \
+	  --config flow/rcl_top/config.mk --lef $(ASAP7_LEFS) $(MACRO_LEFS) $(PORT_ROUTED_VIEWS)/rcl_port.lef \
+	  --pending signoff/pending
+
 # crossings and netlist structure of the placed partition
 ci-logic: port_place
 	rm -rf $(BUILD_DIR)/signoff/logic_rcl_port
@@ -242,7 +252,7 @@ ci-regs: regs_bench regs_bench_bad
 # other staging depths, the register bench in the simulator, the protocol
 # models, and the hand-off views with their listing and accuracy, each
 # check with its bad case
-SIGNOFF_CHECKS := targets targets_port gatesim check_floorplan check_floorplan_bad top_checks top_checks_bad \
+SIGNOFF_CHECKS := targets targets_port gatesim check_floorplan check_floorplan_routed check_floorplan_bad top_checks top_checks_bad \
   bench_depths bench_depths_bad fifo_positions_bad regs_sim model \
   handoff_views handoff_list_bad skew_export_bad gds_cells_bad abstract_bad timing_model_bad \
   top_view_accuracy top_view_accuracy_bad
