@@ -252,7 +252,7 @@ ci-regs: regs_bench regs_bench_bad
 # other staging depths, the register bench in the simulator, the protocol
 # models, and the hand-off views with their listing and accuracy, each
 # check with its bad case
-SIGNOFF_CHECKS := targets targets_port gatesim check_floorplan check_floorplan_routed check_floorplan_bad top_checks top_checks_bad \
+SIGNOFF_CHECKS := targets targets_port targets_bad gatesim check_floorplan check_floorplan_routed check_floorplan_bad top_checks top_checks_bad \
   bench_depths bench_depths_bad fifo_positions_bad regs_sim model \
   handoff_views handoff_list_bad skew_export_bad gds_cells_bad abstract_bad timing_model_bad \
   top_view_accuracy top_view_accuracy_bad
