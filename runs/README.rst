@@ -359,3 +359,23 @@ The record of each run is in the file of the same name.
      - 0 (DRC and LVS pass)
      - 7,596 own
      - 52,080
+   * - ``r26_signoff_checks``
+     - rcl_port
+     - release sign-off of commit ``5179081`` from a clean clone, rebuilt identical to build ``r29``: SIGNOFF PASS; floorplan check placed and routed: 0 failed
+     - \+78.9
+     - 0
+     - \+6.3 (FF)
+     - n/a
+     - 0
+     - 11,757 (65.6%)
+     - 51,909
+   * - ``r26_signoff_checks``
+     - rcl_top
+     - GDS (identical to build ``r29``), release sign-off: SIGNOFF FAIL on the two pending rows alone; ``make signoff`` now runs 20 own checks, all pass; the top's floorplan check gives 0 failed and the listed 2.24:1 outline
+     - \+2.4 (sign-off)
+     - 0
+     - \+4.1 (FF, sign-off)
+     - n/a
+     - 0 (DRC and LVS pass)
+     - 7,596 own
+     - 52,080
