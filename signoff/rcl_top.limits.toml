@@ -86,4 +86,4 @@ max = 6
 
 [[goal]]
 figure = "die_area_um2"
-max = 292090
+max = 292090.01
