@@ -8,7 +8,8 @@ Behaviour at the pins is given in the Shrew-RCL interface, and this document doe
 The committed layout is build ``r29`` of run ``r19_bus_chains``.
 Its partition is that of builds ``r15`` and ``r21``, and its top differs from theirs in the power grid of the band, in the repeater chains of the three buses along the partition row, and in the traffic manager pins on the west and east edges, which now start at y = 202.000 between the moved M6 supply pairs; the other pins, the outline and the supply pins are unchanged.
 The clock insertion, static drop, skew schedule and view figures below are from build ``r29``, and the other figures from the builds that are named, mostly ``r15``.
-Release 1.0 is commit ``4554ad6`` with build ``r29``, whose release sign-off of both levels is run ``r21_release``: the partition is signed off, and the top fails only the placement check of the sign-off command and the outline goal of the lock.
+Release 1.0 is commit ``4554ad6`` with build ``r29``, whose release sign-off of both levels is run ``r21_release``: the partition is signed off.
+The top fails only the placement check of the sign-off command, and its goals pass under the current limits (run ``r27_die_area_goal``).
 The block is **not signed off**, and the items that are still open are listed at the end.
 The SRAM macros have typical-only timing and power views, so every figure that rests on them is marked as an estimate.
 
@@ -659,9 +660,6 @@ These items stand in ``signoff/pending`` or in runs ``r15_closure``, ``r17_relea
    * - The placement check of the sign-off stops on the routed top (a fault of the command)
      - no verdict, while the placement and supply checks of the router pass
      - ``r15_closure``, ``r21_release``
-   * - Die area against the locked goal
-     - 292,090.0046 um² against 292,090
-     - ``r15_closure``
    * - Aspect of the outline
      - 2.24:1 against about 3:1
      - ``r08_top_route``

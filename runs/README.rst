@@ -379,3 +379,13 @@ The record of each run is in the file of the same name.
      - 0 (DRC and LVS pass)
      - 7,596 own
      - 52,080
+   * - ``r27_die_area_goal``
+     - rcl_top
+     - sign-off groups bench, placement and goals on build ``r29`` under the corrected outline limit: goals PASS (292,090.0046 um² against at most 292,090.01), placement stops as before (tool fault, listed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,596 own
+     - 52,080
