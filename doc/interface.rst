@@ -63,7 +63,7 @@ Each reset must be held low for at least its minimum length, with every clock ru
 
 A reset of one domain alone leaves the others working, with these outcomes:
 
-* ``core_rst_n`` alone: every stored line and looped frame is lost, every counter and register returns to its reset value, and the parser credit count becomes zero. ``prs_block_reset`` is 1 while the core domain is in reset. The MAC side of each port discards words over the window given below and then until the next start word. An APB transfer that meets the core reset completes with ``apb_pslverr`` = 1, read data 0 and no effect.
+* ``core_rst_n`` alone: every stored line and looped frame is lost, every counter and register returns to its reset value, and the parser credit count becomes zero. ``prs_block_reset`` is 1 while the core domain is in reset. The MAC side of each port discards words over the window given below and then until the next start word. An APB transfer whose request the core domain takes in reset completes with ``apb_pslverr`` = 1, read data 0 and no effect. One during which the core domain enters or leaves reset may instead complete normally.
 * ``rx_rst_n_<p>`` alone: port ``p`` discards MAC words over the window given below and then until the next start word. A line frame that was open in the FIFO is closed at the parser with an error chunk after the last word that was written before the reset. Frames of other ports, looped frames and words already in the FIFO are not affected.
 * ``apb_rst_n`` alone: an APB transfer in progress is abandoned. Such a transfer can still end with ``apb_pready`` = 1, after ``apb_psel`` has fallen, until the APB slave is in reset. A register write that has already reached ``core_clk`` takes effect, one that has not is lost. ``apb_pready`` is 0 while the APB slave is in reset.
 

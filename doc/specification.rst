@@ -401,7 +401,7 @@ The edges on which a domain enters and leaves reset, and what each interface acc
      - Alone
    * - ``core_rst_n``
      - every ``core_clk`` flop, both sides of every receive FIFO (the ``rx_clk`` side through its own synchronizer), the ``core_clk`` side of the APB crossing
-     - All stored frames, counters and registers are lost. ``prs_block_reset`` is 1, the credit count returns to 0 and the return stream is discarded up to the next ``start``. Each MAC side discards words up to the first start word after its discard window. An APB transfer that meets the reset ends with ``apb_pslverr``.
+     - All stored frames, counters and registers are lost. ``prs_block_reset`` is 1, the credit count returns to 0 and the return stream is discarded up to the next ``start``. Each MAC side discards words up to the first start word after its discard window. An APB transfer that the core domain takes in reset ends with ``apb_pslverr``.
    * - ``rx_rst_n_<p>``
      - the receive frame state of port ``p`` in ``rx_clk_<p>``
      - Writes stop, the FIFO's pointers and words are kept, and the ``core_clk`` side closes the open frame with an error chunk after the last word written before the reset. Other ports and looped frames go on.

@@ -163,7 +163,7 @@ A failing run prints ``BENCH FAIL`` with an ``$error``, and a watchdog ends a ru
      - Each ``rx_rst_n_<p>`` alone at 20.5 ns, at random points, once cutting a frame, once with a start word in the first cycle after it ends, and once with the start word at the first ``rx_clk`` edge that sees the reset input high, where the close must fall after the last word written before the reset and not after the new start word. Receive resets of ports 6 and 7 with a backlog in their FIFOs. ``STATUS`` during a long receive reset. A receive reset swept over eight ``core_clk`` cycles after the tenth word of a frame. Last, a frame on every port cut by its receive reset with no frame after it, so that only the reset can close it. Other ports, looped frames and words already in the FIFO are not disturbed.
    * - ``resets_core``
      - Line, looped and traffic manager traffic.
-     - ``core_rst_n`` alone at 64 ns, at a random point and inside a return-stream frame, with a MAC start word and a return-stream chunk in the first cycle after it. An APB read and write that meet the core reset. A core reset with about 9 chunks in the parser and 7 credits outstanding. ``apb_rst_n`` alone at 80 ns in the access phase of a read, then a read in the first cycle after it. ``apb_rst_n`` swept in 10 ns steps over a ``CTRL`` write, which must either take effect or be lost. All resets together, each at its minimum length.
+     - ``core_rst_n`` alone at 64 ns, at a random point and inside a return-stream frame, with a MAC start word and a return-stream chunk in the first cycle after it. An APB read and write that the core domain takes in reset. A core reset with about 9 chunks in the parser and 7 credits outstanding. ``apb_rst_n`` alone at 80 ns in the access phase of a read, then a read in the first cycle after it. ``apb_rst_n`` swept in 10 ns steps over a ``CTRL`` write, which must either take effect or be lost. All resets together, each at its minimum length.
    * - ``drops``
      - Looped frames for each drop cause, line traffic beside them.
      - Disabled, passes, length, strip, framing (end early, end on the first chunk, end late, wrong last count, start inside a frame, a one-chunk frame without end, a chunk outside a frame), region and context with every credit withheld. Frames with a framing fault that are already dropped for an earlier cause count that cause alone. A MAC frame closed by an early start and a frame without a start word. Every counter.

@@ -203,7 +203,7 @@ module rcl_apb_regs
     endcase
   end
 
-  // a transfer that meets the core reset ends with an error and read data 0
+  // a request taken in reset ends with an error and read data 0
   always_ff @(posedge core_clk) begin
     if (access) begin
       response_data <= core_reset_n ? read_value : '0;

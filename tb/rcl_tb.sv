@@ -1250,7 +1250,7 @@ module rcl_tb;
     core_reset(64.0);
     wait_ns(250.0);
 
-    // an APB transfer that meets the core reset
+    // APB transfers that the core domain takes in reset
     fork
       core_reset(400.0);
       begin
